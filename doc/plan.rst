@@ -231,6 +231,15 @@ Clock gates (``dir_clock_gate`` on the kit's ``ICGx1``) sit in front of wide dat
 rarely: the collector records and observed vectors, the write-buffer entries, and the queue entries.
 ``scan_en`` drives every gate's test enable.
 
+A gate of the RTL drives a whole wide register, up to 250 flops across a bank. Behind one cell the tree
+builder put three or four buffer levels, and gated registers reached the clock 100 to 250 ps after the
+free ones at the slow corner (runs r06 to r09). The flow therefore clones each gate after global
+placement into copies that each drive at most 16 neighbouring flops, with the gate's own enable and
+test enable, so that every gated register sits one gate behind a tree leaf. After the tree is built,
+every leaf of ``clk`` that arrives early against a high percentile of all leaves gets buffers in front of
+its registers until it is within half a buffer's delay; the gates' own clock pins keep the early clock,
+which their enables need.
+
 
 Floorplan
 ---------

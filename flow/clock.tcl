@@ -23,41 +23,12 @@ foreach inst [$block getInsts] {
 # CLOCK TREE
 # Nearly every register sits behind a clock gate. The builder's own balancing puts the gates on a
 # tree of their own and delays the free registers by a guess of the gated subtrees, which left them
-# 190 to 450 ps late. Without it the gates share the leaves of the free registers, and everything
-# behind a gate arrives one gate and two or three buffer levels later.
+# 190 to 450 ps late. Without it the gates, cloned at placement to at most 16 flops each, share the
+# leaves of the free registers, and everything behind a gate arrives one gate later. The leaves are
+# then balanced by their measured arrival.
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable -repair_clock_nets -no_insertion_delay
-
-# FREE REGISTERS DELAYED
-# On each core clock leaf, the registers that are not behind a gate get a chain of five BUFx4 (about
-# 130 ps at SS), which brings them to the mean arrival of the gated registers.
-set delay_stages 5
-set delay_cell BUFx4_ASAP7_75t_L
-set delayed_leaves 0
-foreach net [$block getNets] {
-  if {![string match *core_clk [$net getName]]} {
-    continue
-  }
-  set pins {}
-  foreach pin [get_pins -of_objects [get_nets [$net getName]] -filter "direction==input"] {
-    set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match SDFH* $cell] || [string match DFF* $cell]} {
-      lappend pins $pin
-    }
-  }
-  if {![llength $pins]} {
-    continue
-  }
-  set current [$net getName]
-  for {set stage 0} {$stage < $delay_stages} {incr stage} {
-    insert_buffer -net $current -load_pins $pins -buffer_cell $delay_cell \
-      -buffer_name free_delay_${delayed_leaves}_$stage -net_name free_delay_${delayed_leaves}_$stage
-    set current [get_full_name [get_nets -of_objects [lindex $pins 0]]]
-  }
-  incr delayed_leaves
-}
-puts "free registers delayed on $delayed_leaves leaves"
 
 # Each memory clock pin joins the leaf net of the flop nearest to that pin which hangs below its old
 # clock net through tree buffers only, so that a memory never lands behind a clock gate. A leaf takes
@@ -117,13 +88,23 @@ foreach {iterm old_net} $memory_clock_pins {
   lappend memory_leaves $best
 }
 detailed_placement
-save_stage 4_cts tree
 
 # TIMING AFTER THE TREE
 # The port budgets follow the registers' mean clock arrival, so the constraints are read again now,
 # once the tree's wires are estimated. The loads that they set count only after a new estimate.
 estimate_parasitics -placement
 set ::clock_tree_built 1
+read_mode func
+estimate_parasitics -placement
+report_clock_skew
+
+# LEAVES BALANCED BY MEASURED ARRIVAL
+source flow/balance_leaves.tcl
+balance_core_leaves [get_full_name [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]]]
+detailed_placement
+save_stage 4_cts tree
+
+# The constraints are read again, since the registers' mean arrival has moved.
 read_mode func
 estimate_parasitics -placement
 report_clock_skew

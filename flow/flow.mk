@@ -79,7 +79,7 @@ $(GLOBAL_OUT): $(FLOW_BUILD)/3_place/global.sha256 $(FLOORPLAN_OUT)
 # PLACEMENT OPTIMIZATION
 PLACE_OUT := $(FLOW_BUILD)/3_place/$(DESIGN).odb
 $(FLOW_BUILD)/3_place/inputs.sha256: $(GLOBAL_OUT) FORCE
-	$(call content_stamp,$(GLOBAL_OUT) flow/setup.tcl flow/session.tcl flow/resize.tcl $(SDC_FILES),)
+	$(call content_stamp,$(GLOBAL_OUT) flow/setup.tcl flow/session.tcl flow/resize.tcl flow/clone_gates.tcl $(SDC_FILES),)
 
 $(PLACE_OUT): $(FLOW_BUILD)/3_place/inputs.sha256 $(GLOBAL_OUT)
 	$(call run_stage,3_2_resize,$(OPENROAD_RUN) flow/resize.tcl)
@@ -87,7 +87,7 @@ $(PLACE_OUT): $(FLOW_BUILD)/3_place/inputs.sha256 $(GLOBAL_OUT)
 # CLOCK TREE
 CTS_OUT := $(FLOW_BUILD)/4_cts/$(DESIGN).odb
 $(FLOW_BUILD)/4_cts/inputs.sha256: $(PLACE_OUT) FORCE
-	$(call content_stamp,$(PLACE_OUT) flow/setup.tcl flow/session.tcl flow/clock.tcl $(SDC_FILES),)
+	$(call content_stamp,$(PLACE_OUT) flow/setup.tcl flow/session.tcl flow/clock.tcl flow/balance_leaves.tcl $(SDC_FILES),)
 
 $(CTS_OUT): $(FLOW_BUILD)/4_cts/inputs.sha256 $(PLACE_OUT)
 	$(call run_stage,4_cts,$(OPENROAD_RUN) flow/clock.tcl)

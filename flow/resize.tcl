@@ -2,16 +2,27 @@ source flow/session.tcl
 load_stage 3_place global
 read_mode func
 set out_dir [stage_dir 3_place]
+
+# CLOCK GATES CLONED BY PLACE
+source flow/clone_gates.tcl
+clone_clock_gates 16
+detailed_placement
+global_connect
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# Functional mode holds scan_en constant, and repair leaves a constant net alone, so its port buffer
-# drove all 19,852 scan enables. The case analysis is lifted while repair builds its buffer tree.
-unset_case_analysis [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
+# Each tied pin gets its own tie cell first. Repair after a lifted case analysis buffered the shared
+# tie nets, and check_setup then found 129 tied pins unconstrained.
 repair_tie_fanout -separation 0 [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout -separation 0 [get_lib_pins */$tie_high_cell/H]
+estimate_parasitics -placement
+# Functional mode holds scan_en constant, and repair leaves a constant net alone, so its port buffer
+# drove all 19,852 scan enables. The case analysis is lifted while repair builds its buffer tree,
+# and the mode's constraints are read again after it.
+unset_case_analysis [get_ports scan_en]
+repair_design
+read_mode func
+estimate_parasitics -placement
 
 # SETUP REPAIR AT THE SLOW CORNER
 detailed_placement

@@ -40,6 +40,51 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched into 16 chains after placement"
 
+# CROSSINGS
+# The register port runs in cfg_clk and the core in clk (plan, "Clocks, resets and modes"). The
+# four-phase handshake passes request and acknowledge through two-flop synchronisers; the captured
+# command and the read data are held steady while the other side samples them.
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.request", "u_registers.core_acknowledge"]
+reason = "four-phase register handshake: request into clk and acknowledge into cfg_clk, each through a dir_sync pair"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.captured_write", "u_registers.captured_addr", "u_registers.captured_wdata"]
+reason = "the command is captured in cfg_clk before request rises and held until the acknowledge returns; the core reads it only while the synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.read_data"]
+to = ["u_registers.cfg_rdata"]
+reason = "read data is written in clk with the acknowledge and held until request falls; cfg_rdata loads it only once the synchronised acknowledge is high"
+
+# Both resets assert asynchronously and release through their own synchronisers (plan, "Clocks,
+# resets and modes"). The shift mode bypasses them, so the entries hold in the functional mode.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_sync.release_stages"]
+modes = ["func"]
+reason = "core reset: asynchronous assertion, released through u_core_reset_sync in clk"
+
+[[crossing]]
+scheme = "reset"
+from = ["cfg_rst_n"]
+to = ["u_register_reset_sync.release_stages", "u_handshake_reset_sync.release_stages"]
+modes = ["func"]
+reason = "register reset: released through u_register_reset_sync in cfg_clk and through u_handshake_reset_sync in clk for the core side of the handshake"
+
+# A chain that ends on a register-port flop reaches scan_out from cfg_clk. In the functional mode
+# scan_out is not read (interface note, "Ports"), so the path carries no data.
+[[crossing]]
+scheme = "other"
+from = ["u_registers.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift mode, where every flop is clocked by scan_clk"
+
 # POWER
 [power]
 workload = "test=workload"

@@ -1,0 +1,104 @@
+# LEAF BALANCING BY MEASURED ARRIVAL
+# The tree builder balances the free registers against the clock gates' outputs only coarsely. Here the
+# arrival of every leaf net of a clock (a net that reaches register or memory clock pins) is read from
+# the timer at the slow corner, and each leaf that is early by more than half a stage gets one more
+# buffer in front of its register and memory pins, pass by pass, until no leaf is early. The target is
+# a high percentile of the leaf arrivals, so that the few late leaves are left to hold repair rather
+# than delaying the whole clock to them. Clock gates' own clock pins are not moved: a gate's enable
+# keeps the early clock.
+
+set balance_stage_cell BUFx4_ASAP7_75t_L
+set balance_percentile 0.75
+set balance_max_passes 12
+
+# Leaf nets below a clock net: followed through buffers, inverters and clock gates.
+proc clock_leaf_nets {root_net_name} {
+  set block [ord::get_db_block]
+  set queue [list [$block findNet $root_net_name]]
+  set leaves {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[[$inst getMaster] isBlock]} {
+        lappend sinks "[$inst getName]/$pin"
+      } elseif {[string match BUF* $master] || [string match INV* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && $pin eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      } elseif {$pin eq "CLK" && ([string match SDF* $master] || [string match DFF* $master])} {
+        lappend sinks "[$inst getName]/$pin"
+      }
+    }
+    if {[llength $sinks]} {
+      lappend leaves [list [$net getName] $sinks]
+    }
+  }
+  return $leaves
+}
+
+proc leaf_arrival {sinks} {
+  set latest 0.0
+  foreach sink $sinks {
+    set arrival [get_property [get_pins $sink] arrival_max_rise]
+    if {$arrival > $latest} {
+      set latest $arrival
+    }
+  }
+  return $latest
+}
+
+proc balance_core_leaves {root_net_name} {
+  global balance_stage_cell balance_percentile balance_max_passes
+  set leaves [clock_leaf_nets $root_net_name]
+  set arrivals {}
+  foreach leaf $leaves {
+    lappend arrivals [leaf_arrival [lindex $leaf 1]]
+  }
+  set sorted [lsort -real $arrivals]
+  set count [llength $sorted]
+  set target [lindex $sorted [expr {int($balance_percentile * ($count - 1))}]]
+  puts [format "leaf balancing: %d leaves, arrival %.1f to %.1f ps, median %.1f, target %.1f" \
+    $count [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]] $target]
+  set added 0
+  for {set pass 1} {$pass <= $balance_max_passes} {incr pass} {
+    set inserted 0
+    set early 0.0
+    foreach leaf $leaves {
+      lassign $leaf net_name sinks
+      set arrival [leaf_arrival $sinks]
+      set deficit [expr {$target - $arrival}]
+      if {$deficit > $early} {
+        set early $deficit
+      }
+      # A stage adds about 25 ps at SS; a leaf within half of that stays as it is.
+      if {$deficit < 12.5} {
+        continue
+      }
+      set pins [get_pins $sinks]
+      set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      insert_buffer -net $net -load_pins $pins -buffer_cell $balance_stage_cell \
+        -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+      incr added
+      incr inserted
+    }
+    puts [format "leaf balancing pass %d: %d stages added, earliest leaf %.1f ps before the target" $pass $inserted $early]
+    if {!$inserted} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set final {}
+  foreach leaf $leaves {
+    lappend final [leaf_arrival [lindex $leaf 1]]
+  }
+  set final [lsort -real $final]
+  puts [format "leaf balancing: %d stages in all; arrival now %.1f to %.1f ps" $added [lindex $final 0] [lindex $final end]]
+}
