@@ -12,13 +12,15 @@ set balance_percentile 0.75
 set balance_max_passes 12
 
 # Leaf nets below a clock net: followed through buffers, inverters and clock gates.
-proc clock_leaf_nets {root_net_name} {
-  set block [ord::get_db_block]
-  set queue [list [$block findNet $root_net_name]]
+proc clock_leaf_nets {root_net} {
+  set queue [list $root_net]
   set leaves {}
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
     set sinks {}
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -55,9 +57,17 @@ proc leaf_arrival {sinks} {
   return $latest
 }
 
-proc balance_core_leaves {root_net_name} {
+# The root is given as an instance output pin, such as the clock mux's.
+proc balance_core_leaves {root_inst root_pin} {
   global balance_stage_cell balance_percentile balance_max_passes
-  set leaves [clock_leaf_nets $root_net_name]
+  set inst [[ord::get_db_block] findInst $root_inst]
+  if {$inst eq "NULL"} {
+    error "leaf balancing: no instance $root_inst"
+  }
+  set leaves [clock_leaf_nets [[$inst findITerm $root_pin] getNet]]
+  if {![llength $leaves]} {
+    error "leaf balancing: no clock leaf below $root_inst/$root_pin"
+  }
   set arrivals {}
   foreach leaf $leaves {
     lappend arrivals [leaf_arrival [lindex $leaf 1]]
@@ -82,10 +92,15 @@ proc balance_core_leaves {root_net_name} {
       if {$deficit < 12.5} {
         continue
       }
-      set pins [get_pins $sinks]
-      set net [get_full_name [get_nets -of_objects [lindex $pins 0]]]
+      # Pins and net are passed as objects: a list of names with escaped brackets found nothing.
+      set pins {}
+      foreach sink $sinks {
+        lappend pins [get_pins $sink]
+      }
+      set net [get_nets -of_objects [lindex $pins 0]]
+      # Buffer and net names differ in their stems, since the command appends a number to both.
       insert_buffer -net $net -load_pins $pins -buffer_cell $balance_stage_cell \
-        -buffer_name clock_balance_$added -net_name clock_balance_net_$added
+        -buffer_name clock_balance_buf_$added -net_name clock_balance_net_$added
       incr added
       incr inserted
     }

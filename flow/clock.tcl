@@ -100,7 +100,8 @@ report_clock_skew
 
 # LEAVES BALANCED BY MEASURED ARRIVAL
 source flow/balance_leaves.tcl
-balance_core_leaves [get_full_name [get_nets -of_objects [get_pins u_core_clock_mux.u_cell/Y]]]
+save_stage 4_cts unbalanced
+balance_core_leaves u_core_clock_mux.u_cell Y
 detailed_placement
 save_stage 4_cts tree
 
