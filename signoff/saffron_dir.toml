@@ -44,6 +44,15 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 # The register port runs in cfg_clk and the core in clk (plan, "Clocks, resets and modes"). The
 # four-phase handshake passes request and acknowledge through two-flop synchronisers; the captured
 # command and the read data are held steady while the other side samples them.
+# A chain that ends on a register-port flop reaches scan_out from cfg_clk. In the functional mode
+# scan_out is not read (interface note, "Ports"), so the path carries no data.
+[[crossing]]
+scheme = "other"
+from = ["u_registers.*"]
+to = ["scan_out"]
+modes = ["func"]
+reason = "scan_out is read only in shift mode, where every flop is clocked by scan_clk"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.request", "u_registers.core_acknowledge"]
@@ -76,14 +85,25 @@ to = ["u_register_reset_sync.release_stages", "u_handshake_reset_sync.release_st
 modes = ["func"]
 reason = "register reset: released through u_register_reset_sync in cfg_clk and through u_handshake_reset_sync in clk for the core side of the handshake"
 
-# A chain that ends on a register-port flop reaches scan_out from cfg_clk. In the functional mode
-# scan_out is not read (interface note, "Ports"), so the path carries no data.
-[[crossing]]
-scheme = "other"
-from = ["u_registers.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is read only in shift mode, where every flop is clocked by scan_clk"
+# UNREAD INPUTS AND CONSTANT OUTPUTS
+# An ack names its agent, but a collector records only the agent's group of four (interface note,
+# "Coarse predictor"), so the two low agent bits are not read.
+[[allow]]
+what = "unread_input"
+names = ["ack*_agent[0]", "ack*_agent[1]"]
+reason = "acks are recorded by group of four agents; agent bits 1 and 0 select within a group"
+
+# No configuration register holds a bit above bit 4 (interface note, "Registers").
+[[allow]]
+what = "unread_input"
+names = ["cfg_wdata[5]", "cfg_wdata[6]", "cfg_wdata[7]", "cfg_wdata[8]", "cfg_wdata[9]", "cfg_wdata[10]", "cfg_wdata[11]", "cfg_wdata[12]", "cfg_wdata[13]", "cfg_wdata[14]", "cfg_wdata[15]", "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]", "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]", "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]", "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]"]
+reason = "write data above bit 4 is ignored: the widest register field is COARSE_MAX_GROUPS[4:0]"
+
+# The collector ID field is five bits wide for up to 32 collectors; this build has 16.
+[[allow]]
+what = "constant_output"
+names = ["mc0_collector[4]", "mc1_collector[4]"]
+reason = "with COLLECTORS = 16 the top bit of a collector ID is always 0"
 
 # POWER
 [power]
