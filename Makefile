@@ -25,9 +25,10 @@ test:
 	bash .ci/run
 
 # SIGN-OFF
+SIGNOFF_JOBS ?= 12
 signoff: final views
-	signoff run $(CONFIG) --out build/signoff/saffron_dir
-	$(MAKE) own-checks
+	signoff run $(CONFIG) --record -j $(SIGNOFF_JOBS) --out build/signoff/saffron_dir; \
+	  status=$$?; $(MAKE) own-checks; own=$$?; exit $$(( status || own ))
 
 clean:
 	rm -rf build/*

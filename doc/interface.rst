@@ -61,7 +61,8 @@ port                       width  dir    clock       edge   budget
 =========================  =====  =====  ==========  =====  ====================
 
 The three clocks are asynchronous to each other. In functional operation ``test_mode`` and ``scan_en``
-are held at 0, and ``scan_out`` reads 0 in the RTL (the chains are stitched after synthesis). Every
+are held at 0, and ``scan_out`` reads 0 in the RTL (the chains are stitched after synthesis). In the netlist each
+``scan_out`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 whenever ``scan_en`` is 0. Every
 functional output is driven from a register, except that the reset synchronizers force the handshake outputs low
 (see Resets).
 

@@ -225,7 +225,8 @@ Scan and clock gating
 The flow inserts full scan after synthesis and stitches 16 chains, balanced to within one flop and
 ordered by location. The chains invert, because ASAP7's scan flop has only a QN output. The
 asynchronous flops of the three reset synchronizers are the only flops left out. ``scan_out`` is tied
-low in the RTL.
+low in the RTL; after stitching, an AND2 with ``scan_en`` in front of each scan-out port buffer keeps
+it at 0 outside shift, as the interface note states.
 
 Clock gates (``dir_clock_gate`` on the kit's ``ICGx1``) sit in front of wide data registers that load
 rarely: the collector records and observed vectors, the write-buffer entries, and the queue entries.

@@ -26,9 +26,19 @@ foreach inst [$block getInsts] {
 # 190 to 450 ps late. Without it the gates, cloned at placement to at most 16 flops each, share the
 # leaves of the free registers, and everything behind a gate arrives one gate later. The leaves are
 # then balanced by their measured arrival.
+# Only the two roots get a tree: each clone drives its 16 flops or fewer itself, since a tree behind
+# a clone added two buffer levels and up to 190 ps (trial tree of run r12).
+set tree_roots {}
+foreach mux {u_core_clock_mux.u_cell u_register_clock_mux.u_cell} {
+  set mux_inst [$block findInst $mux]
+  if {$mux_inst eq "NULL"} {
+    error "no clock mux $mux"
+  }
+  lappend tree_roots [[[$mux_inst findITerm Y] getNet] getName]
+}
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable -repair_clock_nets -no_insertion_delay
+  -sink_clustering_enable -repair_clock_nets -no_insertion_delay -clk_nets $tree_roots
 
 # Each memory clock pin joins the leaf net of the flop nearest to that pin which hangs below its old
 # clock net through tree buffers only, so that a memory never lands behind a clock gate. A leaf takes
@@ -111,7 +121,9 @@ estimate_parasitics -placement
 report_clock_skew
 report_clock_latency
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+# The default budget of buffers (20% of the instances) ran out at 12,932 with the memories' write
+# inputs still 36 ps short (run r13).
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose
 global_connect

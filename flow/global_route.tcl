@@ -4,6 +4,11 @@ set ::clock_tree_built 1
 read_mode func
 set out_dir [stage_dir 5_route]
 
+source flow/scan_out_gate.tcl
+gate_scan_outputs $::env(SCAN_CHAINS) AND2x2_ASAP7_75t_L
+detailed_placement
+global_connect
+
 # GLOBAL ROUTING
 # The reserved M7 tracks are routing obstructions from the floorplan on, so both routers keep off them.
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
@@ -21,7 +26,7 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanou
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 global_connect

@@ -5,14 +5,16 @@ set out_dir [stage_dir 3_place]
 
 # CLOCK GATES CLONED BY PLACE
 source flow/clone_gates.tcl
-clone_clock_gates 16
+# A clone of bank 7's result gate drove 9 flops over 53 fF with 230 ps of slew (run r13), so a group
+# also spans at most 30 um, width plus height.
+clone_clock_gates 16 30
 detailed_placement
 global_connect
 estimate_parasitics -placement
 
 # ELECTRICAL REPAIR
-# Each tied pin gets its own tie cell first. Repair after a lifted case analysis buffered the shared
-# tie nets, and check_setup then found 129 tied pins unconstrained.
+# Each tied pin gets its own tie cell first. With the ties made after the repair below, check_setup
+# found the 129 tied pins unconstrained (the cause was not traced further); made first, it is clean.
 repair_tie_fanout -separation 0 [get_lib_pins */$tie_low_cell/L]
 repair_tie_fanout -separation 0 [get_lib_pins */$tie_high_cell/H]
 estimate_parasitics -placement

@@ -44,15 +44,6 @@ reason = "scan flops are swapped in and stitched into 16 chains after placement"
 # The register port runs in cfg_clk and the core in clk (plan, "Clocks, resets and modes"). The
 # four-phase handshake passes request and acknowledge through two-flop synchronisers; the captured
 # command and the read data are held steady while the other side samples them.
-# A chain that ends on a register-port flop reaches scan_out from cfg_clk. In the functional mode
-# scan_out is not read (interface note, "Ports"), so the path carries no data.
-[[crossing]]
-scheme = "other"
-from = ["u_registers.*"]
-to = ["scan_out"]
-modes = ["func"]
-reason = "scan_out is read only in shift mode, where every flop is clocked by scan_clk"
-
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_registers.request", "u_registers.core_acknowledge"]
