@@ -10,7 +10,9 @@ reached. Correctness never rests on a prediction. A wrong prediction costs a bro
 The block is one flat level, ``saffron_dir``, on ASAP7 at 800 MHz, with about 50,000 standard cells and
 22 macros. What is seen at its pins, and every rule that verification needs, is in the Saffron-DIR
 interface note. This plan gives the structure behind it, the floorplan and clocking, and the budgets.
-RTL freeze has not been declared, so the outline below is a trial outline.
+RTL freeze is declared at commit 77db24d, the last commit that changed ``rtl/``. From then on an RTL
+change needs a reason from a report, a review finding or a failing test, named in its commit. The
+outline below is sized from the frozen netlist (see Floorplan).
 
 
 Units and data flow
@@ -294,7 +296,10 @@ west band macro stack                                       4 x 42 = 168 um, 14 
   rounds the die width up to that grid and lets the core margin take the difference.
 
 If the logic comes out larger at RTL freeze, the outline is recomputed from the measured area and the
-north and west bands grow with it.
+north and west bands grow with it. The frozen RTL (commit 77db24d) synthesizes to 85,318 cells and
+19,679 flip-flops, 16 um\ :sup:`2` more standard-cell area than the netlist of run r03, so the
+scan-inserted netlist holds about 13,468 um\ :sup:`2` and the core below starts at 52.99%: the outline
+stands as sized.
 
 The first synthesis came out far larger than the estimate (run r01), so we sized the outline from it
 before freeze (run r03). At 16 collectors the scan-inserted netlist holds 13,451 um\ :sup:`2` of

@@ -3,8 +3,8 @@ load_stage 5_route global
 set out_dir [stage_dir 5_route]
 
 # DETAILED ROUTING
-detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -output_drc $out_dir/drc.rpt -verbose 1
+# The layers M2 to M7 come from set_routing_layers in load_stage.
+detailed_route -output_drc $out_dir/drc.rpt -verbose 1
 save_stage 5_route detailed
 
 # ANTENNAS
