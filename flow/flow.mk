@@ -110,12 +110,20 @@ $(FLOW_BUILD)/5_route/inputs.sha256: $(GROUTE_OUT) FORCE
 $(ROUTE_OUT): $(FLOW_BUILD)/5_route/inputs.sha256 $(GROUTE_OUT)
 	$(call run_stage,5_2_detailed_route,$(OPENROAD_RUN) flow/route.tcl)
 
+# ECO ON THE ROUTED DATABASE
+ECO_OUT := $(FLOW_BUILD)/5_route/eco.odb
+$(FLOW_BUILD)/5_route/eco.sha256: $(ROUTE_OUT) FORCE
+	$(call content_stamp,$(ROUTE_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco.tcl $(SDC_FILES),)
+
+$(ECO_OUT): $(FLOW_BUILD)/5_route/eco.sha256 $(ROUTE_OUT)
+	$(call run_stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)
+
 # FILL AND GDS
 FINAL_OUT := $(FLOW_BUILD)/6_final/$(DESIGN).gds
-$(FLOW_BUILD)/6_final/inputs.sha256: $(ROUTE_OUT) FORCE
-	$(call content_stamp,$(ROUTE_OUT) flow/setup.tcl flow/session.tcl flow/final.tcl flow/stream.py,$(ASAP7_USE_VT))
+$(FLOW_BUILD)/6_final/inputs.sha256: $(ECO_OUT) FORCE
+	$(call content_stamp,$(ECO_OUT) flow/setup.tcl flow/session.tcl flow/final.tcl flow/stream.py,$(ASAP7_USE_VT))
 
-$(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ROUTE_OUT)
+$(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ECO_OUT)
 	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
 	$(call run_stage,6_stream,python3 flow/stream.py)
 
@@ -129,7 +137,7 @@ $(VIEWS_OUT): $(FLOW_BUILD)/views/inputs.sha256 $(FINAL_OUT)
 	$(call run_stage,7_views_slow,VIEW_CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
 
 # TARGETS
-.PHONY: synth floorplan global-place place cts global-route route final views ci-flow check-floorplan picture
+.PHONY: synth floorplan global-place place cts global-route route eco final views ci-flow check-floorplan picture
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
 global-place: $(GLOBAL_OUT)
@@ -137,6 +145,7 @@ place: $(PLACE_OUT)
 cts: $(CTS_OUT)
 global-route: $(GROUTE_OUT)
 route: $(ROUTE_OUT)
+eco: $(ECO_OUT)
 final: $(FINAL_OUT)
 views: $(VIEWS_OUT)
 

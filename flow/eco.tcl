@@ -1,0 +1,74 @@
+source flow/session.tcl
+load_stage 5_route
+set ::clock_tree_built 1
+read_mode func
+set out_dir [stage_dir 5_route]
+
+# GLOBAL ROUTER STATE
+# A cell swap tells the global router that the cell's nets changed, and in a session without its
+# state that stopped the tool (signal 11 in GlobalRouter::addDirtyNet). The routes are found again
+# first; the detailed wires are kept.
+global_route
+global_route -start_incremental
+
+# PARASITICS OF THE ROUTED WIRES
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/eco.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/eco.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# SETUP BY THRESHOLD SWAPS
+# The three flavours of a cell share footprint and pins, so a swap moves nothing and keeps every wire.
+repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 5 -repair_tns 100
+report_worst_slack -max
+
+# HOLD BY THRESHOLD SWAPS
+# The cell that drives a short path's endpoint goes one flavour slower (SLVT to LVT to RVT) while its
+# output keeps 30 ps of setup slack.
+proc slower_master {name} {
+  if {[regexp {^(.*)_ASAP7_75t_(SL|L)$} $name -> base flavour]} {
+    return [[ord::get_db] findMaster "${base}_ASAP7_75t_[dict get {SL L L R} $flavour]"]
+  }
+  return "NULL"
+}
+
+set block [ord::get_db_block]
+for {set pass 1} {$pass <= 6} {incr pass} {
+  set swapped 0
+  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
+  foreach end $ends {
+    set pin [$end pin]
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+    if {$driver eq "" || [get_property $driver slack_max] < 30e-12} {
+      continue
+    }
+    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set master [slower_master [[$inst getMaster] getName]]
+    if {$master ne "NULL" && [$inst swapMaster $master]} {
+      incr swapped
+    }
+  }
+  puts "hold swaps pass $pass: [llength $ends] short endpoints, $swapped drivers made slower"
+  if {!$swapped} {
+    break
+  }
+}
+
+global_route -end_incremental
+
+# REPORTS AFTER THE ECO
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_tns -min
+check_placement -verbose
+save_stage 5_route eco
