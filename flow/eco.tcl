@@ -37,24 +37,66 @@ proc slower_master {name} {
   return "NULL"
 }
 
-set block [ord::get_db_block]
 for {set pass 1} {$pass <= 6} {incr pass} {
   set swapped 0
-  set ends [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000 -endpoint_path_count 1]
-  foreach end $ends {
-    set pin [$end pin]
+  # The endpoints are read from the report, since find_timing_paths with a slack bound stopped the
+  # tool on an out-of-range index.
+  sta::with_output_to_variable report [list report_checks -path_delay min -slack_max 0 \
+    -group_path_count 1000 -format end]
+  set ends {}
+  foreach line [split $report "\n"] {
+    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+      lappend ends $name
+    }
+  }
+  foreach name $ends {
+    set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+    if {$pin eq ""} {
+      continue
+    }
     set net [get_nets -quiet -of_objects $pin]
     if {$net eq ""} {
       continue
     }
-    set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
-    if {$driver eq "" || [get_property $driver slack_max] < 30e-12} {
-      continue
+    # Up to three cells back along a single-input chain, such as a hold buffer after a flop, and then
+    # the path's launching flop, which needs only 15 ps of setup slack since the swap adds a few ps.
+    set done 0
+    for {set level 0} {$level < 3} {incr level} {
+      set driver [get_pins -quiet -of_objects $net -filter "direction==output"]
+      if {$driver eq "" || [get_property $driver slack_max] < 30} {
+        break
+      }
+      set cell [get_cells -of_objects $driver]
+      set inst [sta::sta_to_db_inst $cell]
+      set master [slower_master [[$inst getMaster] getName]]
+      if {$master ne "NULL" && [$inst swapMaster $master]} {
+        incr swapped
+        set done 1
+        break
+      }
+      set inputs [get_pins -quiet -of_objects $cell -filter "direction==input"]
+      if {[llength $inputs] != 1} {
+        break
+      }
+      set net [get_nets -quiet -of_objects $inputs]
+      if {$net eq ""} {
+        break
+      }
     }
-    set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
-    set master [slower_master [[$inst getMaster] getName]]
-    if {$master ne "NULL" && [$inst swapMaster $master]} {
-      incr swapped
+    if {!$done} {
+      sta::with_output_to_variable path [list report_checks -path_delay min -to $pin]
+      if {[regexp {Startpoint: (\S+)} $path -> start]} {
+        set flop [get_cells -quiet [string map {[ \\[ ] \\]} $start]]
+        if {$flop ne ""} {
+          set output [get_pins -quiet -of_objects $flop -filter "direction==output"]
+          set inst [sta::sta_to_db_inst $flop]
+          set master [slower_master [[$inst getMaster] getName]]
+          if {$output ne "" && [get_property $output slack_max] >= 15 && $master ne "NULL" \
+              && [$inst swapMaster $master]} {
+            incr swapped
+          }
+        }
+      }
     }
   }
   puts "hold swaps pass $pass: [llength $ends] short endpoints, $swapped drivers made slower"

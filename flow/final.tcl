@@ -10,7 +10,28 @@ save_stage 6_final
 write_def $out_dir/$design.def
 write_verilog $out_dir/$design.v
 write_verilog -include_pwr_gnd $out_dir/$design.pg.v
-file copy -force $build_dir/3_place/scan_chains.txt $out_dir/scan_chains.txt
+
+# SCAN CHAINS
+# One header line a chain, then its flops from scan_in to scan_out. Each flop passes QN to the next SI,
+# so a chain of odd length inverts.
+set chains {}
+set handle [open $build_dir/3_place/scan_chains.txt]
+foreach line [split [read $handle] "\n"] {
+  if {[regexp {^(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position name]} {
+    dict lappend chains $chain $name
+  }
+}
+close $handle
+set handle [open $out_dir/scan_chains.txt w]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set flops [dict get $chains $chain]
+  set polarity [expr {[llength $flops] % 2 ? "inverting" : "true"}]
+  puts $handle "chain $chain in scan_in\[$chain\] out scan_out\[$chain\] length [llength $flops] polarity $polarity"
+  foreach name $flops {
+    puts $handle $name
+  }
+}
+close $handle
 
 # PARASITICS AND FINAL TIMING
 define_process_corner -ext_model_index 0 X
