@@ -38,8 +38,8 @@ if {$view_corner eq "slow"} {
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
         set layer [[$box getTechLayer] getName]
-        set x [expr {($box xMin) + ($box xMax)}]
-        set y [expr {($box yMin) + ($box yMax)}]
+        set x [expr {[$box xMin] + [$box xMax]}]
+        set y [expr {[$box yMin] + [$box yMax]}]
         set x [expr {$x / 2.0 / $units}]
         set y [expr {$y / 2.0 / $units}]
         set distances [dict create west $x east [expr {[$die xMax] / double($units) - $x}] \
