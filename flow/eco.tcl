@@ -7,7 +7,7 @@ set out_dir [stage_dir 5_route]
 # GLOBAL ROUTER STATE
 # A cell swap tells the global router that the cell's nets changed, and in a session without its
 # state that stopped the tool (signal 11 in GlobalRouter::addDirtyNet). The routes are found again
-# first; the detailed wires are kept.
+# first.
 global_route
 global_route -start_incremental
 
@@ -105,7 +105,8 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
 }
 
-global_route -end_incremental
+# The incremental routing is not ended: ending it rerouted the swapped cells' nets globally and
+# dropped their detailed wires (run r17).
 
 # REPORTS AFTER THE ECO
 report_worst_slack -max
@@ -113,4 +114,16 @@ report_worst_slack -min
 report_tns
 report_tns -min
 check_placement -verbose
+
+# Every net that was routed before must still have its wire.
+set unrouted 0
+foreach net [[ord::get_db_block] getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 1 \
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "ECO left $unrouted nets without wires"
+}
 save_stage 5_route eco

@@ -11,12 +11,14 @@ platform = os.environ["PLATFORM_DIR"]
 
 # LAYOUT AND LAYER COLOURS
 view = lay.LayoutView()
+view.set_config("background-color", "#000000")
 view.load_layout(gds_file, True)
 view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
 view.max_hier()
 
-# Only the routing layers are drawn; the cells' own layers would turn the picture grey.
-routing = re.compile(r"\bM[2-9] drawing")
+# Only the upper signal layers are drawn: M2 and M3 and the cells' own layers would turn the picture
+# grey, and the supply straps on M8 and M9 would cover it.
+routing = re.compile(r"\bM[4-7] drawing")
 iterator = view.begin_layers()
 while not iterator.at_end():
     node = iterator.current()

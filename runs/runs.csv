@@ -10,3 +10,8 @@ r08c,77db24d,cts (stopped),-318.8,-127247.0,,,,,"-delay_buffer_derate 5.0: same 
 r09,77db24d,cts,0.4,0,-108.9,,,36107,"free registers delayed 130 ps; 12,160 hold buffers at the limit; hold TNS -19,466 ps"
 r10,e27042d,global route (scratch probe),-115.7,-10376.4,-138.6,0,,,"r09 tree before repair; M3 34.8%; scan_en buffer drives 19,854 pins"
 r11,e2162dc,global route,0.4,0,-97.4,0,,,"-60.0 ps before repair (u_issue.g_capture[7] to lane queue 2); hold repair of 5,045 endpoints ended after 33 min; no database saved"
+r12,4ab4ac3,cts (stopped),,,-116.6,,,34159,"1,500 clones of ICGx1 with a tree behind each; leaves 512 to 632 ps at SS after balancing; 14,676 hold misses"
+r13,ed17a99,cts,-1.2,,-100.0,,,35470,"ICGx3 clones driving their flops; leaves 463 to 603 ps; hold repair stopped at 12,932 buffers"
+r14,b61495d,cts,3.1,0,8.8,,,35767,"2,215 clones within 30 um; leaves 473 to 520 ps; 12,697 hold buffers"
+r15,b61495d,detailed route,-1.3,-2.0,4.2,0,0,35873,"global route then repair; detailed route 53 min at 12 threads, 0 violations after six passes"
+r16,29a401c,final and whole sign-off (copy),-37.3,-1151.2,-350.3,0,0,35873,"extracted; sign-off hold figure is shift mode; ECO of 39 threshold swaps then +5.5 ps setup"
