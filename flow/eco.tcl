@@ -4,6 +4,12 @@ set ::clock_tree_built 1
 read_mode func
 set out_dir [stage_dir 5_route]
 
+set block [ord::get_db_block]
+set start_masters {}
+foreach inst [$block getInsts] {
+  dict set start_masters [$inst getName] [[$inst getMaster] getName]
+}
+
 # GLOBAL ROUTER STATE
 # A cell swap tells the global router that the cell's nets changed, and in a session without its
 # state that stopped the tool (signal 11 in GlobalRouter::addDirtyNet). The routes are found again
@@ -105,25 +111,25 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   }
 }
 
-# The incremental routing is not ended: ending it rerouted the swapped cells' nets globally and
-# dropped their detailed wires (run r17).
-
 # REPORTS AFTER THE ECO
 report_worst_slack -max
 report_worst_slack -min
 report_tns
 report_tns -min
-check_placement -verbose
 
-# Every net that was routed before must still have its wire.
-set unrouted 0
-foreach net [[ord::get_db_block] getNets] {
-  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 1 \
-      && [$net getWire] eq "NULL"} {
-    incr unrouted
+# SWAP LIST
+# In this session a swap also drops the detailed wires of the cell's nets (the global router marks
+# them for rerouting), which left 122 nets open. The swaps are therefore written out here and made
+# in a session of their own by flow/eco_apply.tcl, on the routed database as it was.
+set handle [open $out_dir/eco_swaps.txt w]
+set count 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne $master} {
+    puts $handle "$name $master"
+    incr count
   }
 }
-if {$unrouted} {
-  error "ECO left $unrouted nets without wires"
-}
-save_stage 5_route eco
+close $handle
+puts "ECO: $count cells to swap"

@@ -113,10 +113,11 @@ $(ROUTE_OUT): $(FLOW_BUILD)/5_route/inputs.sha256 $(GROUTE_OUT)
 # ECO ON THE ROUTED DATABASE
 ECO_OUT := $(FLOW_BUILD)/5_route/eco.odb
 $(FLOW_BUILD)/5_route/eco.sha256: $(ROUTE_OUT) FORCE
-	$(call content_stamp,$(ROUTE_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco.tcl $(SDC_FILES),)
+	$(call content_stamp,$(ROUTE_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES),)
 
 $(ECO_OUT): $(FLOW_BUILD)/5_route/eco.sha256 $(ROUTE_OUT)
 	$(call run_stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_stage,5_4_eco_apply,$(OPENROAD_RUN) flow/eco_apply.tcl)
 
 # FILL AND GDS
 FINAL_OUT := $(FLOW_BUILD)/6_final/$(DESIGN).gds
