@@ -416,7 +416,15 @@ Measured figures
 ----------------
 
 The measured figures are kept in the table of targets against results in the project overview, each
-with the run and commit that made it, and the runs are recorded under ``runs/``.
+with the run and commit that made it, and the runs are recorded under ``runs/``. The two that the
+floorplan answers for are these:
+
+=====================================  ==============================  ============================
+figure                                 measured                        run
+=====================================  ==============================  ============================
+lookup latency, banks 0 to 7           8 cycles at every bank           r02 bench, r17 sign-off bench
+block shapes on reserved M7 tracks     none on any of 1,679 tracks      r17, routed design
+=====================================  ==============================  ============================
 
 
 Risks
