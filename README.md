@@ -79,7 +79,7 @@ Figures from run r17 (`make signoff` at commit e679cf0, RTL of 77db24d) unless a
 | reserved M7 tracks | no block wire on any | no shape on any of 1,679 reserved tracks | r17 own checks | closed |
 | static IR drop per rail | at most 2% | VSS 105.5% at bank 7's tag memory, VDD 3.10% at a collector register file | r17 | open |
 | clock slew | sign-off's 60 ps | 72.5 ps at TT on 30 flop clock pins | r17 | open |
-| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps) | own limits | clk: insertion within 450 ps, skew over 60 ps at SS with the gates' own pins counted; scan_clk skew over 150 ps | r17 own checks | open |
+| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps) | own limits | clk: 240 to 344 ps at SS (skew 104 ps) and 140 to 198 ps at FF (58 ps), the gates' own pins counted; scan_clk skew 260 ps at SS | r17 own checks | open |
 | power on the workload | reported | 95.3 mW | r17 | reported |
 | coverage | 90% lines and branches | passes (99.37% lines, 99.04% branches at r02) | r17 | closed |
 | mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r17 | closed |
