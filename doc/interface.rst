@@ -465,6 +465,9 @@ completions. The ``req<p>_ready`` figure above counts from the first ``clk`` edg
 ``rst_n`` high. The predictor contents are cleared by the walk that follows, which takes 256 cycles after
 the 4 cycles of the reset synchronizer.
 
+In shift mode (``test_mode`` high) the resets bypass their synchronizers. The tester then changes
+``rst_n`` and ``cfg_rst_n`` no earlier than 1 ns and no later than 4 ns after ``scan_clk`` rises.
+
 A register reset abandons the access in flight. A write in flight takes effect whole or not at all,
 because the address and data are held in registers that no reset clears. A read in flight returns no
 data. The next access after the release is served normally.

@@ -7,9 +7,10 @@
 # than delaying the whole clock to them. Clock gates' own clock pins are not moved: a gate's enable
 # keeps the early clock.
 
-set balance_stage_cell BUFx4_ASAP7_75t_L
+# A BUFx4 stage drove nine flops of a request port with 72 ps of clock slew at TT (run r16).
+set balance_stage_cell BUFx8_ASAP7_75t_L
 set balance_percentile 0.75
-set balance_max_passes 12
+set balance_max_passes 24
 
 # Leaf nets below a clock net: followed through buffers, inverters and clock gates.
 proc clock_leaf_nets {root_net} {
@@ -57,8 +58,9 @@ proc leaf_arrival {sinks} {
   return $latest
 }
 
-# The root is given as an instance output pin, such as the clock mux's.
-proc balance_core_leaves {root_inst root_pin} {
+# The root is given as an instance output pin, such as the clock mux's. Without a target, the leaves
+# are balanced to the percentile of their own arrivals; the target used is returned.
+proc balance_core_leaves {root_inst root_pin {target ""}} {
   global balance_stage_cell balance_percentile balance_max_passes
   set inst [[ord::get_db_block] findInst $root_inst]
   if {$inst eq "NULL"} {
@@ -74,7 +76,9 @@ proc balance_core_leaves {root_inst root_pin} {
   }
   set sorted [lsort -real $arrivals]
   set count [llength $sorted]
-  set target [lindex $sorted [expr {int($balance_percentile * ($count - 1))}]]
+  if {$target eq ""} {
+    set target [lindex $sorted [expr {int($balance_percentile * ($count - 1))}]]
+  }
   puts [format "leaf balancing: %d leaves, arrival %.1f to %.1f ps, median %.1f, target %.1f" \
     $count [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]] $target]
   set added 0
@@ -116,4 +120,5 @@ proc balance_core_leaves {root_inst root_pin} {
   }
   set final [lsort -real $final]
   puts [format "leaf balancing: %d stages in all; arrival now %.1f to %.1f ps" $added [lindex $final 0] [lindex $final end]]
+  return $target
 }

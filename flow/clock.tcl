@@ -111,7 +111,11 @@ report_clock_skew
 # LEAVES BALANCED BY MEASURED ARRIVAL
 source flow/balance_leaves.tcl
 save_stage 4_cts unbalanced
-balance_core_leaves u_core_clock_mux.u_cell Y
+set core_target [balance_core_leaves u_core_clock_mux.u_cell Y]
+# In shift mode scan_clk drives both trees and the chains run from register-port flops into core
+# flops, which missed hold by 350 ps with the register tree 300 ps ahead (run r16). The register
+# clock's leaves are therefore brought to the core clock's target too.
+balance_core_leaves u_register_clock_mux.u_cell Y $core_target
 detailed_placement
 save_stage 4_cts tree
 

@@ -6,6 +6,7 @@ set out_dir [stage_dir 5_route]
 
 source flow/scan_out_gate.tcl
 gate_scan_outputs $::env(SCAN_CHAINS) AND2x2_ASAP7_75t_L
+buffer_scan_inputs $::env(SCAN_CHAINS) $port_buffer_cell
 detailed_placement
 global_connect
 

@@ -27,6 +27,13 @@ read_slang -D SYNTHESIS --top $design --ignore-assertions {*}$rtl_files
 setattr -unset init
 hierarchy -check -top $design
 
+# REGISTER ARRAYS
+# Arrays of words (last_winner, history, ack_hit) are turned into one register a word here, as sign-off's
+# RTL reading does. Left to the generic memory passes, they merged into wide registers named after one
+# word each, and the RTL comparison paired the wrong bits (run r16).
+yosys proc
+memory_map
+
 # GENERIC SYNTHESIS
 # ABC is left to the mapping step below, and adders stay as generic gates, because the kit's
 # full-adder cells were slower than mapped logic at this size.
@@ -36,6 +43,7 @@ chformal -remove
 delete {t:$print}
 
 # Registers are named after the wire they drive so that equivalence can match them.
+splitcells
 yosys rename -wire
 opt -purge
 

@@ -112,7 +112,13 @@ output_ns = [0.0, 0.5]
 
 [[timing.port]]
 name = ["req*", "cpl*", "mc*", "ack*", "cfg_req", "cfg_write", "cfg_addr", "cfg_wdata", "cfg_ack", "cfg_rdata",
-        "clk", "cfg_clk", "rst_n", "cfg_rst_n"]
+        "clk", "cfg_clk"]
 modes = ["shift"]
 input_ns = [0.0, 4.0]
 output_ns = [0.0, 4.0]
+
+# The tester changes a reset at least 1 ns after scan_clk (interface note, "Resets").
+[[timing.port]]
+name = ["rst_n", "cfg_rst_n"]
+modes = ["shift"]
+input_ns = [1.0, 4.0]
