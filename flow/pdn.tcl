@@ -20,8 +20,10 @@ while {$first_vdd_track % $::env(M7_RESERVE_EVERY) != 1} {
   incr first_vdd_track
 }
 set first_vdd_x [expr {$::env(M7_TRACK_OFFSET) + $first_vdd_track * $::env(M7_TRACK_PITCH)}]
-set m7_offset [expr {$first_vdd_x - 0.016 - $core_x}]
-add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_offset
+# The offset places the first strap's centre line, and pdngen starts with ground unless told otherwise.
+set m7_offset [expr {$first_vdd_x - $core_x}]
+add_pdn_stripe -grid core -layer M7 -width 0.032 -spacing 0.032 -pitch $m7_pitch -offset $m7_offset \
+  -starts_with POWER
 
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 2.0 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 2.0 -pitch 21.504 -offset 4.0
@@ -43,4 +45,23 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -o
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M6}
 
+# RESERVED TRACKS LIFTED
+# The M7 straps sit exactly one spacing from the reserved tracks, and pdngen drops a strap that
+# touches an obstruction grown by the spacing. The reserved-track obstructions are taken out
+# while pdngen runs and put back unchanged.
+set block [ord::get_db_block]
+set reserved_boxes {}
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[[$box getTechLayer] getName] eq "M7"} {
+    lappend reserved_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    odb::dbObstruction_destroy $obstruction
+  }
+}
+
 pdngen
+
+set m7 [[$block getTech] findLayer M7]
+foreach box $reserved_boxes {
+  odb::dbObstruction_create $block $m7 {*}$box
+}
