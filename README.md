@@ -43,11 +43,17 @@ Open, each with its cause (see `signoff/pending`):
 - Own checks: clock skew over the project's limits (see the table).
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24.
 
-The fixes for the first six are committed (grid straps, register-tree balancing, scan port gating and
-buffers, reset timing in shift mode, BUFx8 balancing stages, arrays mapped a word at a time before
-synthesis). Only the last was checked by sign-off (its `rtl` check passes on the resynthesized netlist);
-the grid fix was checked on the floorplan only (60 VSS straps on M7 instead of one). None of them has
-been through placement and routing yet, so the next step is a full rebuild and `make signoff`.
+Fixes are committed for the shift-mode hold and removal (register-port leaves balanced to the core
+clock's target, resets changing 1 ns after `scan_clk`), the VSS straps (M7 straps placed by their centre
+lines, with the reserved-track obstructions lifted while the grid is built), the electrical items
+(scan-out gates fed from the nearest scan-enable net, scan-input port buffers), the clock slew (BUFx8
+balancing stages) and the RTL comparison (register arrays mapped a word at a time before synthesis).
+The functional hold of -1.0 ps and the VDD drop at the register file have no fix yet. Of the fixes,
+only the last was judged by sign-off (its `rtl` check passes on the resynthesized netlist); the grid
+fix was checked on the floorplan (60 VSS straps on M7 instead of one), and the new flow passes the
+early sign-off run and the floorplan and scan checks after global placement. None has been through
+routing, so `make signoff` at the current commit builds a different database from run r17's, and a
+full rebuild with `make signoff` is the next step.
 
 Weaknesses found along the way:
 - Two control mutants survive, in orders that the specification leaves free (run r02).
