@@ -16,3 +16,4 @@ r14,b61495d,cts,3.1,0,8.8,,,35767,"2,215 clones within 30 um; leaves 473 to 520 
 r15,b61495d,detailed route,-1.3,-2.0,4.2,0,0,35873,"global route then repair; detailed route 53 min at 12 threads, 0 violations after six passes"
 r16,29a401c,final and whole sign-off (copy),-37.3,-1151.2,-350.3,0,0,35873,"extracted; sign-off hold figure is shift mode; ECO of 39 threshold swaps then +5.5 ps setup"
 r17,e679cf0,make signoff (final with ECO),5.5,0,-350.3,0,0,35873,"SIGNOFF FAIL: 23 pass; rtl, ir, clocks fail; slack, electrical open; functional hold -1.0 ps at FF; IR VSS 105.5%, VDD 3.10%; 95.3 mW"
+r18,dac918d,cts (fixes for the next run),0.2,0,9.8,,,35657,"register leaves 485 to 487 ps, core leaves 477 to 534 ps; 10,581 hold buffers; not routed"
