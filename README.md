@@ -52,8 +52,10 @@ The functional hold of -1.0 ps and the VDD drop at the register file have no fix
 only the last was judged by sign-off (its `rtl` check passes on the resynthesized netlist); the grid
 fix was checked on the floorplan (60 VSS straps on M7 instead of one), and the new flow passes the
 early sign-off run and the floorplan and scan checks after global placement. None has been through
-routing, so `make signoff` at the current commit builds a different database from run r17's, and a
-full rebuild with `make signoff` is the next step.
+routing. The new flow has been run through the clock tree (run r18): the register port's leaves now
+arrive at 485 to 487 ps at SS against 477 to 534 ps for the core's, with setup +0.2 ps and hold +9.8 ps
+after the tree. `make signoff` at the current commit therefore builds a different database from run
+r17's, and a full rebuild with `make signoff` is the next step.
 
 Weaknesses found along the way:
 - Two control mutants survive, in orders that the specification leaves free (run r02).
