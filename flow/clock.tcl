@@ -127,6 +127,7 @@ report_clock_latency
 repair_timing -setup -repair_tns 100
 # The default budget of buffers (20% of the instances) ran out at 12,932 with the memories' write
 # inputs still 36 ps short (run r13).
+add_memory_hold_margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 check_placement -verbose

@@ -47,11 +47,12 @@ for {set pass 1} {$pass <= 6} {incr pass} {
   set swapped 0
   # The endpoints are read from the report, since find_timing_paths with a slack bound stopped the
   # tool on an out-of-range index.
-  sta::with_output_to_variable report [list report_checks -path_delay min -slack_max 0 \
+  # Endpoints met by less than 3 ps are taken too, as a margin against sign-off's own extraction.
+  sta::with_output_to_variable report [list report_checks -path_delay min -slack_max 3 \
     -group_path_count 1000 -format end]
   set ends {}
   foreach line [split $report "\n"] {
-    if {[regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} {
+    if {[regexp {^(\S+)\s.*\((VIOLATED|MET)\)\s*$} $line -> name]} {
       lappend ends $name
     }
   }

@@ -95,10 +95,12 @@ $(CTS_OUT): $(FLOW_BUILD)/4_cts/inputs.sha256 $(PLACE_OUT)
 # GLOBAL ROUTING AND REPAIR
 GROUTE_OUT := $(FLOW_BUILD)/5_route/global.odb
 $(FLOW_BUILD)/5_route/global.sha256: $(CTS_OUT) FORCE
-	$(call content_stamp,$(CTS_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/global_route.tcl flow/scan_out_gate.tcl $(SDC_FILES),\
+	$(call content_stamp,$(CTS_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/shift_hold.tcl flow/global_route.tcl \
+	  flow/scan_out_gate.tcl $(SDC_FILES),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(MIN_CLOCK_LAYER) $(SCAN_CHAINS))
 
 $(GROUTE_OUT): $(FLOW_BUILD)/5_route/global.sha256 $(CTS_OUT)
+	$(call run_stage,4_shift_hold,$(OPENROAD_RUN) flow/shift_hold.tcl)
 	$(call run_stage,5_1_global_route,$(OPENROAD_RUN) flow/global_route.tcl)
 
 # DETAILED ROUTING

@@ -1,5 +1,6 @@
 source flow/session.tcl
-load_stage 4_cts
+# The tree's database after hold repair in shift mode (flow/shift_hold.tcl).
+load_stage 4_cts shift_held
 set ::clock_tree_built 1
 read_mode func
 set out_dir [stage_dir 5_route]
@@ -27,6 +28,7 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanou
 global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100
+add_memory_hold_margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt

@@ -51,3 +51,23 @@ proc save_stage {stage {name ""}} {
 }
 
 source flow/checks.tcl
+
+# HOLD MARGIN AT THE MEMORIES
+# Hold at the memories' inputs, met with the repairs' 10 ps margin at global route, was missed by
+# 1 ps at the fast corner after routing and the threshold-swap ECO (run r17), and a swap could not
+# mend it where a flop drives the pin directly. The flow's hold repairs therefore give the memories'
+# clock pins 10 ps more hold uncertainty than the constraints' 8 ps. Sign-off and the ECO's timing
+# read the constraints as written.
+proc add_memory_hold_margin {{extra_ps 10}} {
+  set pins {}
+  foreach pin_name {clk wclk rclk} {
+    foreach pin [get_pins -quiet -of_objects [get_cells -hierarchical *u_macro] -filter "name == $pin_name"] {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "add_memory_hold_margin: no memory clock pin found"
+  }
+  set_clock_uncertainty -hold [expr {8 + $extra_ps}] $pins
+  puts "hold uncertainty [expr {8 + $extra_ps}] ps on [llength $pins] memory clock pins"
+}
