@@ -52,6 +52,7 @@ own-clock-tree-func own-clock-tree-shift: own-clock-tree-%:
 	ODB_FILE=$(OWN_ODB) MODE=$* MAX_UTIL_PCT=$(MAX_UTIL_PCT) \
 	  SDC_FILES="$(if $(filter func,$*),$(OWN_FUNC_SDC),$(OWN_SHIFT_SDC))" \
 	  CLOCK_LIMITS="$(if $(filter func,$*),$(CLOCK_LIMITS_FUNC),$(CLOCK_LIMITS_SHIFT))" \
+	  FREE_PORTS="$(if $(filter shift,$*),scan_en)" \
 	  openroad -exit -no_init -no_splash -threads $(OWN_THREADS) scripts/check_clock_tree.tcl \
 	  > $(OWN_LOG) 2>&1; status=$$?; grep -v -e '^\[INFO' -e '^\[WARNING' $(OWN_LOG); \
 	  if [ $$status -eq 0 ] && ! tail -n 1 $(OWN_LOG) | grep -q '^CLOCK TREE PASS'; then status=1; fi; \

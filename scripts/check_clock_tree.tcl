@@ -13,25 +13,14 @@ proc setting {name {default ""}} {
   return $default
 }
 
-proc main {} {
+proc platform_dir {} {
+  return [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
+}
+
+proc read_design {} {
   set odb_file [setting ODB_FILE -]
-  set sdc_files [setting SDC_FILES]
-  set mode [setting MODE func]
-  set max_util_pct [setting MAX_UTIL_PCT]
-  set corners [setting CORNERS "SS FF"]
-  set platform [setting PLATFORM_DIR $::env(FLOW_HOME)/platforms/asap7]
-  set threshold_types [setting THRESHOLD_TYPES "RVT LVT SLVT"]
+  set platform [platform_dir]
 
-  # LIMITS
-  set limits [dict create]
-  foreach item [setting CLOCK_LIMITS] {
-    if {![regexp {^([^=]+)=([0-9.]+):([0-9.]+)$} $item -> clock skew insertion]} {
-      fail "cannot check: unparsed limit '$item' (NAME=SKEW_PS:INSERTION_PS)"
-    }
-    dict set limits $clock [list $skew $insertion]
-  }
-
-  # DATABASE AND LIBRARIES
   # A DEF with the kit's LEF stands in for the database in the project's own tests.
   if {$odb_file ne "-"} {
     read_db $odb_file
@@ -43,35 +32,204 @@ proc main {} {
     }
     read_def [setting DEF_FILE]
   }
-  define_corners {*}$corners
-  foreach corner $corners {
-    set files {}
-    foreach vt $threshold_types {
-      lappend files {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]
-    }
-    set files [lsearch -all -inline -not -glob $files *_250407.*]
-    if {[llength $files] == 0} {
-      fail "cannot check: no Liberty for corner $corner"
-    }
-    foreach file $files {
-      read_liberty -corner $corner $file
-    }
-    # Macro views are typical only and stand in at every corner.
-    foreach file [glob -nocomplain $platform/lib/NLDM/fakeram_*.lib $platform/lib/NLDM/fakeregfile_*.lib] {
-      read_liberty -corner $corner $file
+  return [ord::get_db_block]
+}
+
+proc routed {block} {
+  foreach net [$block getNets] {
+    if {[$net getWire] ne "NULL"} {
+      return 1
     }
   }
-  foreach file $sdc_files {
+  return 0
+}
+
+# Cells of one Liberty file marked clock_gating_integrated_cell
+proc gating_cells {file} {
+  if {![info exists ::gating_cells($file)]} {
+    set channel [open $file rb]
+    if {[string match *.gz $file]} {
+      zlib push gunzip $channel
+    }
+    set text [read $channel]
+    close $channel
+    set cells {}
+    set cell ""
+    foreach {match name} [regexp -all -inline {\mcell\s*\(\s*"?([^")\s]+)"?\s*\)|\mclock_gating_integrated_cell\s*:} $text] {
+      if {$name ne ""} {
+        set cell $name
+      } elseif {$cell ne ""} {
+        lappend cells $cell
+      }
+    }
+    set ::gating_cells($file) $cells
+  }
+  return $::gating_cells($file)
+}
+
+# CORNER MEASUREMENT
+# Pin arrivals are kept per pin over every loaded corner, so each corner is timed in a process of its own.
+proc measure_corner {corner} {
+  set platform [platform_dir]
+  set threshold_types [setting THRESHOLD_TYPES "RVT LVT SLVT"]
+  set block [read_design]
+
+  # LIBRARIES AND CONSTRAINTS
+  define_corners $corner
+  set files {}
+  foreach vt $threshold_types {
+    lappend files {*}[glob -nocomplain $platform/lib/NLDM/asap7sc7p5t_*_${vt}_${corner}_nldm_2*.lib*]
+  }
+  set files [lsearch -all -inline -not -glob $files *_250407.*]
+  if {[llength $files] == 0} {
+    fail "cannot check: no Liberty for corner $corner"
+  }
+  foreach file $files {
+    read_liberty -corner $corner $file
+  }
+  # Macro views are typical only and stand in at every corner.
+  foreach file [glob -nocomplain $platform/lib/NLDM/fakeram_*.lib $platform/lib/NLDM/fakeregfile_*.lib] {
+    read_liberty -corner $corner $file
+  }
+  foreach file [setting SDC_FILES] {
     if {[catch {read_sdc $file} message]} {
       fail "cannot check: $file: $message"
     }
   }
+  # A clock gate whose test enable is held at 1 passes no rising edge in this OpenSTA, so ports named
+  # in FREE_PORTS (scan_en in shift mode, which only opens the gates) lose their case analysis here.
+  foreach port [setting FREE_PORTS " "] {
+    if {[catch {unset_case_analysis [get_ports $port]} message]} {
+      fail "cannot check: FREE_PORTS: $port: $message"
+    }
+  }
   source $platform/setRC.tcl
+  if {[llength [all_clocks]] == 0} {
+    fail "cannot check: the constraints define no clock"
+  }
   set_propagated_clock [all_clocks]
+
+  # PARASITICS
+  if {[routed $block]} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  } else {
+    estimate_parasitics -placement
+  }
+
+  # CLOCK PINS
+  # Every input that Liberty marks as a clock is a candidate. Clock-gating cells sit inside the
+  # tree and are counted apart. Flops, latches and memory macros are the sinks.
+  set clock_ports [dict create]
+  set kinds [dict create]
+  set arrivals [dict create]
+  set gate_pins [dict create]
+  set macro_pins [dict create]
+  set shared_pins 0
+  foreach inst [get_cells -hierarchical *] {
+    set lib_cell [$inst liberty_cell]
+    if {$lib_cell eq "NULL" || $lib_cell eq ""} {
+      continue
+    }
+    set cell_name [get_property $lib_cell name]
+    if {![dict exists $clock_ports $cell_name]} {
+      set ports {}
+      set iterator [$lib_cell liberty_port_iterator]
+      while {[$iterator has_next]} {
+        set port [$iterator next]
+        if {[get_property $port is_clock]} {
+          lappend ports [get_property $port name]
+        }
+      }
+      $iterator finish
+      dict set clock_ports $cell_name $ports
+      if {[string match ICG* $cell_name] || $cell_name in [gating_cells [get_property $lib_cell filename]]} {
+        dict set kinds $cell_name gate
+      } elseif {[[[ord::get_db] findMaster [get_property $inst ref_name]] isBlock]} {
+        dict set kinds $cell_name macro
+      } else {
+        dict set kinds $cell_name register
+      }
+    }
+    foreach port [dict get $clock_ports $cell_name] {
+      set pin [$inst find_pin $port]
+      set clocks [get_property $pin clocks]
+      if {[llength $clocks] > 1} {
+        incr shared_pins
+      }
+      foreach clock_object $clocks {
+        set clock [get_name $clock_object]
+        switch [dict get $kinds $cell_name] {
+          gate {
+            dict incr gate_pins $clock
+          }
+          macro {
+            dict incr macro_pins $clock
+            dict lappend arrivals $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+          }
+          register {
+            dict lappend arrivals $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+          }
+        }
+      }
+    }
+  }
+  # One arrival per pin covers every clock on it, so the range of a shared pin is not its own clock's.
+  if {$shared_pins > 0} {
+    fail "cannot check: $shared_pins clock pins carry more than one clock at $corner"
+  }
+
+  # RISE LATENCY
+  # The minimum is taken from early arrivals and the maximum from late ones, as report_clock_latency
+  # does, so the skew includes the derate between early and late paths.
+  foreach clock_object [all_clocks] {
+    set clock [get_name $clock_object]
+    set edge [sta::time_sta_ui [lindex [$clock_object waveform] 0]]
+    set gates [expr {[dict exists $gate_pins $clock] ? [dict get $gate_pins $clock] : 0}]
+    set macros [expr {[dict exists $macro_pins $clock] ? [dict get $macro_pins $clock] : 0}]
+    set sinks 0
+    set no_rise 0
+    set low -
+    set high -
+    if {[dict exists $arrivals $clock]} {
+      foreach {early late} [dict get $arrivals $clock] {
+        incr sinks
+        # A sink reached only by the clock fall reads as an infinite rise arrival. With a gate's test
+        # enable held at 1 this OpenSTA drops the kit ICG's unconditional CLK to GCLK arc and keeps
+        # the conditional arc, which has a fall only. Such sinks are counted and fail the check.
+        if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+          incr no_rise
+          continue
+        }
+        if {$low eq "-" || $early - $edge < $low} {
+          set low [expr {$early - $edge}]
+        }
+        if {$high eq "-" || $late - $edge > $high} {
+          set high [expr {$late - $edge}]
+        }
+      }
+    }
+    puts "RESULT $clock $sinks $macros $gates $no_rise $low $high"
+  }
+}
+
+proc main {} {
+  set mode [setting MODE func]
+  set max_util_pct [setting MAX_UTIL_PCT]
+  set corners [setting CORNERS "SS FF"]
+
+  # LIMITS
+  set limits [dict create]
+  foreach item [setting CLOCK_LIMITS] {
+    if {![regexp {^([^=]+)=([0-9.]+):([0-9.]+)$} $item -> clock skew insertion]} {
+      fail "cannot check: unparsed limit '$item' (NAME=SKEW_PS:INSERTION_PS)"
+    }
+    dict set limits $clock [list $skew $insertion]
+  }
 
   # UTILIZATION
   # Standard cells without fill, decap and taps, plus macros, over the core, as the plan counts it.
-  set block [ord::get_db_block]
+  set block [read_design]
   set core [$block getCoreArea]
   set dbu [$block getDbUnitsPerMicron]
   set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -95,40 +253,50 @@ proc main {} {
     fail "cannot check: $unplaced instances are not placed"
   }
   set util_pct [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+  set parasitics [expr {[routed $block] ? "extracted" : "estimated from placement, no routing found"}]
 
-  # PARASITICS
-  set routed 0
-  foreach net [$block getNets] {
-    if {[$net getWire] ne "NULL"} {
-      set routed 1
-      break
+  # CORNERS
+  # The corners run side by side and share the threads given to this run.
+  set threads [expr {max(1, [sta::thread_count] / [llength $corners])}]
+  set channels [dict create]
+  foreach corner $corners {
+    set ::env(CLOCK_TREE_CORNER) $corner
+    dict set channels $corner [open |[list openroad -exit -no_init -no_splash -threads $threads $::script 2>@1] r]
+  }
+  unset ::env(CLOCK_TREE_CORNER)
+  set results [dict create]
+  foreach corner $corners {
+    set channel [dict get $channels $corner]
+    set output [read $channel]
+    set status [catch {close $channel}]
+    if {[regexp -line {^CLOCK TREE FAIL: (.*)$} $output -> message]} {
+      fail "corner $corner: $message"
+    }
+    set lines [lsearch -all -inline -glob [split $output \n] RESULT*]
+    foreach line $lines {
+      if {![regexp {^RESULT (\S+) (\d+) (\d+) (\d+) (\d+) (\S+) (\S+)$} $line -> clock sinks macros gates no_rise low high]} {
+        fail "cannot check: unparsed result at $corner: $line"
+      }
+      dict set results $clock $corner [list $sinks $macros $gates $no_rise $low $high]
+    }
+    if {$status != 0 || [llength $lines] == 0} {
+      set tail [lrange [lsearch -all -inline -not -regexp [split $output \n] {^\[(INFO|WARNING)|^\s*$}] end-4 end]
+      fail "cannot check: corner $corner ended without results:\n[join $tail \n]"
     }
   }
-  if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    set parasitics "extracted"
-  } else {
-    estimate_parasitics -placement
-    set parasitics "estimated from placement, no routing found"
-  }
 
-  # CLOCK LATENCY
-  set clocks {}
-  foreach clock_object [all_clocks] {
-    lappend clocks [get_name $clock_object]
-  }
-  set clocks [lsort $clocks]
-  if {[llength $clocks] == 0} {
-    fail "cannot check: mode $mode defines no clock"
-  }
+  # SKEW AND INSERTION
+  set clocks [lsort [dict keys $results]]
   set failures {}
   puts [format "utilization %.2f%% (cells %.1f um2, macros %.1f um2, core %.1f um2), limit %s%%; parasitics %s" \
     $util_pct $cell_area $macro_area $core_area $max_util_pct $parasitics]
   if {$util_pct > $max_util_pct} {
     lappend failures [format "utilization %.2f%% over %s%%" $util_pct $max_util_pct]
   }
-  puts [format "%-10s %-6s %-6s %12s %12s %10s %14s %10s" clock mode corner min_latency_ps max_latency_ps skew_ps skew_limit_ps ins_limit_ps]
+  puts "rise latency over the clock pins of flops, latches and macros; clock-gating cells left out"
+  set columns "%-10s %-6s %-6s %7s %6s %7s %9s %12s %12s %10s %14s %10s"
+  puts [format $columns clock mode corner sinks macros no_rise gate_pins min_latency_ps max_latency_ps skew_ps \
+    skew_limit_ps ins_limit_ps]
   foreach clock $clocks {
     if {![dict exists $limits $clock]} {
       lappend failures "no skew and insertion limit given for clock $clock"
@@ -136,23 +304,29 @@ proc main {} {
     } else {
       set limit [dict get $limits $clock]
     }
-    if {[llength [all_registers -clock [get_clocks $clock]]] == 0} {
-      lappend failures "clock $clock reaches no register"
-      continue
-    }
     foreach corner $corners {
-      sta::with_output_to_variable report [list report_clock_latency -clocks $clock -scenes $corner -digits 2]
-      # The rise to rise section gives the latency range and its skew.
-      if {![regexp {rise -> rise.*?\n\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*\n\s*([-0-9.]+)\s+skew} $report -> low high skew]} {
-        fail "cannot check: unparsed latency report for $clock at $corner:\n$report"
+      if {![dict exists $results $clock $corner]} {
+        fail "cannot check: no result for $clock at $corner"
       }
-      puts [format "%-10s %-6s %-6s %12.2f %12.2f %10.2f %14s %10s" $clock $mode $corner $low $high $skew {*}$limit]
+      lassign [dict get $results $clock $corner] sinks macros gates no_rise low high
+      if {$sinks == 0} {
+        lappend failures "clock $clock reaches no register at $corner"
+      } elseif {$no_rise > 0} {
+        lappend failures "$no_rise of $sinks $clock sinks see no rising clock edge at $corner"
+      }
+      if {$low eq "-"} {
+        puts [format $columns $clock $mode $corner $sinks $macros $no_rise $gates - - - {*}$limit]
+        continue
+      }
+      set skew [expr {$high - $low}]
+      puts [format $columns $clock $mode $corner $sinks $macros $no_rise $gates [format %.2f $low] [format %.2f $high] \
+        [format %.2f $skew] {*}$limit]
       if {[lindex $limit 0] ne "-"} {
         if {$skew > [lindex $limit 0]} {
-          lappend failures "$clock skew $skew ps at $corner over [lindex $limit 0] ps"
+          lappend failures [format "%s skew %.2f ps at %s over %s ps" $clock $skew $corner [lindex $limit 0]]
         }
         if {$high > [lindex $limit 1]} {
-          lappend failures "$clock insertion $high ps at $corner over [lindex $limit 1] ps"
+          lappend failures [format "%s insertion %.2f ps at %s over %s ps" $clock $high $corner [lindex $limit 1]]
         }
       }
     }
@@ -164,8 +338,15 @@ proc main {} {
   puts "CLOCK TREE PASS: mode $mode, utilization, skew and insertion delay of [join $clocks {, }] within limits at [join $corners {, }]"
 }
 
+set script [file normalize [info script]]
+
 # A Tcl error is a failed check, with its verdict line
-if {[catch main message]} {
+if {[info exists env(CLOCK_TREE_CORNER)]} {
+  set run [list measure_corner $env(CLOCK_TREE_CORNER)]
+} else {
+  set run main
+}
+if {[catch $run message]} {
   fail "cannot check: $message"
 }
 exit 0

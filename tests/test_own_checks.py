@@ -87,12 +87,21 @@ def test_reset_xsim_unreset_output_fails(tmp_path):
 
 
 # CLOCK TREE
-def clock_tree(limits):
+def clock_tree(limits, design="own_clock_skewed.def", constraints="own_clock.sdc", **settings):
     return run_check(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2",
                       os.path.join(ROOT, "scripts", "check_clock_tree.tcl")],
-                     {"DEF_FILE": case("own_clock_skewed.def"), "SDC_FILES": case("own_clock.sdc"),
-                      "MODE": "func", "MAX_UTIL_PCT": "60", "CLOCK_LIMITS": limits,
-                      "THRESHOLD_TYPES": "RVT"})
+                     dict({"DEF_FILE": case(design), "SDC_FILES": case(constraints),
+                           "MODE": "func", "MAX_UTIL_PCT": "60", "CLOCK_LIMITS": limits,
+                           "THRESHOLD_TYPES": "RVT"}, **settings))
+
+
+def clock_rows(output):
+    rows = {}
+    for line in output.splitlines():
+        fields = line.split()
+        if len(fields) == 12 and fields[1] == "func":
+            rows[fields[2]] = fields
+    return rows
 
 
 def test_clock_tree_within_limits():
@@ -108,6 +117,32 @@ def test_clock_tree_skew_over_limit_fails():
 def test_clock_tree_without_limit_fails():
     status, verdict, _ = clock_tree("other_clock=200:400")
     assert status == 1 and "no skew and insertion limit given for clock clk" in verdict
+
+
+# The gate's clock pin sits at the root, about 280 ps ahead of the four sinks behind it at SS.
+def test_clock_tree_gate_pin_left_out():
+    status, verdict, output = clock_tree("clk=20:400", "own_clock_gated.def", "own_clock_gated.sdc")
+    assert status == 0 and verdict.startswith("CLOCK TREE PASS")
+    rows = clock_rows(output)
+    assert set(rows) == {"SS", "FF"}
+    for row in rows.values():
+        assert row[3:7] == ["4", "2", "0", "1"]
+        assert float(row[7]) > 100 and float(row[9]) < 20
+
+
+def test_clock_tree_gated_skew_over_limit_fails():
+    status, verdict, _ = clock_tree("clk=2:400", "own_clock_gated.def", "own_clock_gated.sdc")
+    assert status == 1 and "clk skew" in verdict and "at SS over 2 ps" in verdict
+
+
+def test_clock_tree_sinks_without_rising_edge_fail():
+    status, verdict, _ = clock_tree("clk=20:400", "own_clock_gated.def", "own_clock_gated_shift.sdc")
+    assert status == 1 and "4 of 4 clk sinks see no rising clock edge at SS" in verdict
+
+
+def test_clock_tree_corner_without_liberty_fails():
+    status, verdict, _ = clock_tree("clk=200:400", CORNERS="SS XX")
+    assert status == 1 and verdict == "CLOCK TREE FAIL: corner XX: cannot check: no Liberty for corner XX"
 
 
 # CHECKS THAT CANNOT RUN

@@ -1,0 +1,3 @@
+create_clock -name clk -period 1250 [get_ports clk]
+set_input_delay 500 -clock clk [get_ports data_in]
+set_output_delay 500 -clock clk [get_ports data_out]
