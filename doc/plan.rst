@@ -243,6 +243,20 @@ every leaf of ``clk`` that arrives early against a high percentile of all leaves
 its registers until it is within half a buffer's delay; the gates' own clock pins keep the early clock,
 which their enables need.
 
+The register port's leaves are brought to the core's target as well, since in shift mode ``scan_clk``
+drives both trees and the chains cross between them. The project's own limits on the trees are
+measured at the clock pins of flops, latches and macros, the gates' pins left out. Skew is the spread
+of the late arrivals at each corner, since the derate between early and late paths is the timing
+checks' margin and not the tree's:
+
+============  ==========  ==============  ===========================================================
+clock         skew (ps)   insertion (ps)  reason
+============  ==========  ==============  ===========================================================
+``clk``       60          450             about 5% of the period; the port budgets assume the mean
+``cfg_clk``   100         600             a 10 ns clock with 63 registers
+``scan_clk``  150         600             shift has 10 ns, and skew sets the chains' hold buffers
+============  ==========  ==============  ===========================================================
+
 
 Floorplan
 ---------
@@ -347,10 +361,17 @@ are reserved. They carry no block shape of any net, and the floorplan script put
 each. Because the die width is a whole number of 0.192 um, the pattern continues without a break into
 the next tile. The block keeps two thirds of M7.
 
-* M1 and M2 rails on the cell rows, and M5 and M6 straps, as in the kit's grid.
-* Single-track M7 straps, on unreserved tracks only, joining M6 to M8. M7 carries no wide strap.
-* M8 and M9 straps. The block's supply pins are its M9 straps.
-* The macros' M4 supply pins join M5 straps in a macro grid.
+* M1 and M2 rails on the cell rows, and M5 and M6 straps at a 5.4 um pitch.
+* Single-track M7 straps, on unreserved tracks only, one VDD and one VSS in every 42 tracks
+  (2.688 um), joining M6 to M8. M7 carries no wide strap.
+* M8 straps 1.0 um wide at a 5.4 um pitch, and M9 straps 1.6 um wide at 21.5 um. The block's supply
+  pins are its M9 straps.
+* The macros' M4 supply pins join M5 straps in macro grids, at a 2.7 um pitch over the SRAMs and
+  0.54 um over the two register files.
+
+The narrow M7 straps carry the current from M8 down to M6, so their length between M8 straps sets most
+of the drop. On run r17's layout, an own estimate (OpenSTA power at the slow corner) gave 3.0% under
+the collectors with M8 at 21.6 um and M7 every 84 tracks, and 1.3% with the grid above.
 
 Signal routing stays on M2 to M7.
 
@@ -370,6 +391,9 @@ macro                        count  each (mW)  total (mW)
 ``fakeregfile_32x46``        1      0.3        0.3
 total                                          19.8
 ===========================  =====  =========  ==========
+
+The register files were planned at 0.3 mW, but sign-off's power analysis gives the address file
+4.7 mW on the workload (run r17), the most power per area in the block, hence their denser macro grid.
 
 The standard-cell power comes from the activity of the workload run. The drop in the top's grid up to
 the block's pins adds to the block's own, so the block's 2% is its share of the chip's budget.

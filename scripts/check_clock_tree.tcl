@@ -180,8 +180,8 @@ proc measure_corner {corner} {
   }
 
   # RISE LATENCY
-  # The minimum is taken from early arrivals and the maximum from late ones, as report_clock_latency
-  # does, so the skew includes the derate between early and late paths.
+  # Skew is the spread of the late arrivals at one corner. The derate between early and late paths
+  # (5%, about 48 ps at 480 ps) belongs to the timing checks, which sign-off makes, and not to the tree.
   foreach clock_object [all_clocks] {
     set clock [get_name $clock_object]
     set edge [sta::time_sta_ui [lindex [$clock_object waveform] 0]]
@@ -201,8 +201,8 @@ proc measure_corner {corner} {
           incr no_rise
           continue
         }
-        if {$low eq "-" || $early - $edge < $low} {
-          set low [expr {$early - $edge}]
+        if {$low eq "-" || $late - $edge < $low} {
+          set low [expr {$late - $edge}]
         }
         if {$high eq "-" || $late - $edge > $high} {
           set high [expr {$late - $edge}]
@@ -293,7 +293,7 @@ proc main {} {
   if {$util_pct > $max_util_pct} {
     lappend failures [format "utilization %.2f%% over %s%%" $util_pct $max_util_pct]
   }
-  puts "rise latency over the clock pins of flops, latches and macros; clock-gating cells left out"
+  puts "late rise latency over the clock pins of flops, latches and macros; clock-gating cells left out"
   set columns "%-10s %-6s %-6s %7s %6s %7s %9s %12s %12s %10s %14s %10s"
   puts [format $columns clock mode corner sinks macros no_rise gate_pins min_latency_ps max_latency_ps skew_ps \
     skew_limit_ps ins_limit_ps]
