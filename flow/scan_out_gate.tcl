@@ -69,7 +69,7 @@ proc buffer_scan_inputs {chains buffer_cell} {
     set bterm [$block findBTerm "scan_in\[$chain\]"]
     set port_net [$bterm getNet]
     set loads [$port_net getITerms]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       continue
     }
     set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$chain"]
