@@ -121,12 +121,21 @@ $(ECO_OUT): $(FLOW_BUILD)/5_route/eco.sha256 $(ROUTE_OUT)
 	$(call run_stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)
 	$(call run_stage,5_4_eco_apply,$(OPENROAD_RUN) flow/eco_apply.tcl)
 
+# ELECTRICAL ECO ON THE ROUTED DATABASE
+ELECTRICAL_OUT := $(FLOW_BUILD)/5_route/electrical.odb
+$(FLOW_BUILD)/5_route/electrical.sha256: $(ECO_OUT) FORCE
+	$(call content_stamp,$(ECO_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco_electrical.tcl $(SDC_FILES),\
+	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
+
+$(ELECTRICAL_OUT): $(FLOW_BUILD)/5_route/electrical.sha256 $(ECO_OUT)
+	$(call run_stage,5_5_eco_electrical,$(OPENROAD_RUN) flow/eco_electrical.tcl)
+
 # FILL AND GDS
 FINAL_OUT := $(FLOW_BUILD)/6_final/$(DESIGN).gds
-$(FLOW_BUILD)/6_final/inputs.sha256: $(ECO_OUT) FORCE
-	$(call content_stamp,$(ECO_OUT) flow/setup.tcl flow/session.tcl flow/final.tcl flow/stream.py,$(ASAP7_USE_VT))
+$(FLOW_BUILD)/6_final/inputs.sha256: $(ELECTRICAL_OUT) FORCE
+	$(call content_stamp,$(ELECTRICAL_OUT) flow/setup.tcl flow/session.tcl flow/final.tcl flow/stream.py,$(ASAP7_USE_VT))
 
-$(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ECO_OUT)
+$(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ELECTRICAL_OUT)
 	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
 	$(call run_stage,6_stream,python3 flow/stream.py)
 
@@ -140,7 +149,7 @@ $(VIEWS_OUT): $(FLOW_BUILD)/views/inputs.sha256 $(FINAL_OUT)
 	$(call run_stage,7_views_slow,VIEW_CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
 
 # TARGETS
-.PHONY: synth floorplan global-place place cts global-route route eco final views ci-flow check-floorplan picture
+.PHONY: synth floorplan global-place place cts global-route route eco eco-electrical final views ci-flow check-floorplan picture
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
 global-place: $(GLOBAL_OUT)
@@ -149,6 +158,7 @@ cts: $(CTS_OUT)
 global-route: $(GROUTE_OUT)
 route: $(ROUTE_OUT)
 eco: $(ECO_OUT)
+eco-electrical: $(ELECTRICAL_OUT)
 final: $(FINAL_OUT)
 views: $(VIEWS_OUT)
 

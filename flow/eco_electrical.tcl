@@ -1,0 +1,107 @@
+source flow/session.tcl
+load_stage 5_route eco
+set ::clock_tree_built 1
+read_mode func
+set block [ord::get_db_block]
+set out_dir [stage_dir 5_route]
+
+# CELLS BEFORE THE ECO
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+# GLOBAL ROUTER STATE
+# Repair edits nets through the global router's callbacks, which need its routes in this session.
+remove_fillers
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route
+global_route -start_incremental
+estimate_parasitics -global_routing
+
+# SLEW ON THE TEST NETS
+# Both modes hold test_mode and scan_en constant, and repair leaves a constant net alone, so the
+# placement's buffer trees on them were never repaired after the clock tree and hold buffers moved
+# their loads: sign-off found 0.49 ns of slew at the clock muxes' select and 0.37 ns at scan enables
+# in bank 2 (run r19). The case analysis is lifted while repair runs.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design
+read_mode func
+
+# NEW AND RESIZED CELLS PLACED
+# Every other cell is locked, so that legalization moves only what the repair added or resized.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+
+# WIRES OF THE CHANGED NETS
+set changed_cells 0
+set changed_nets {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed_cells
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $changed_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "electrical ECO: $changed_cells cells added, resized or moved; [dict size $changed_nets] nets to route again"
+global_route -end_incremental
+
+# FILL AND DETAILED ROUTING
+filler_placement $fill_cells
+global_connect
+detailed_route -output_drc $out_dir/electrical_drc.rpt -verbose 1
+if {[file size $out_dir/electrical_drc.rpt] > 0} {
+  error "electrical ECO: detailed routing left violations, see $out_dir/electrical_drc.rpt"
+}
+check_supplies
+
+# ROUTED NETS KEPT
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] > 1 \
+      && [$net getWire] eq "NULL"} {
+    incr unrouted
+  }
+}
+if {$unrouted} {
+  error "electrical ECO left $unrouted nets without wires"
+}
+
+save_stage 5_route electrical
+
+# REPORTS AFTER THE ECO
+# Extraction drops the detailed router's patches, so it comes after the database is written.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/electrical.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/electrical.spef
+}
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+unset_case_analysis [get_ports {test_mode scan_en}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
