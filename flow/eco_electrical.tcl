@@ -17,7 +17,9 @@ remove_fillers
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route
 global_route -start_incremental
-estimate_parasitics -global_routing
+# Repair reads Steiner estimates: with global-route parasitics it stopped on a net whose routes on the
+# routed database reached 3 of its 4 pins (RSZ-0074).
+estimate_parasitics -placement
 
 # SLEW ON THE TEST NETS
 # Both modes hold test_mode and scan_en constant, and repair leaves a constant net alone, so the
