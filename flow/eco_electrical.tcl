@@ -71,13 +71,15 @@ foreach net [dict values $changed_nets] {
 puts "electrical ECO: $changed_cells cells added, resized or moved; [dict size $changed_nets] nets to route again"
 global_route -end_incremental
 
-# FILL AND DETAILED ROUTING
-filler_placement $fill_cells
-global_connect
+# DETAILED ROUTING AND FILL
+# Fill comes after routing, as in the main flow. With fill placed first, pin access found no access
+# point for a scan-enable pin of an untouched collector flop (DRT-1231).
 detailed_route -output_drc $out_dir/electrical_drc.rpt -verbose 1
 if {[file size $out_dir/electrical_drc.rpt] > 0} {
   error "electrical ECO: detailed routing left violations, see $out_dir/electrical_drc.rpt"
 }
+filler_placement $fill_cells
+global_connect
 check_supplies
 
 # ROUTED NETS KEPT
