@@ -17,9 +17,17 @@ remove_fillers
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
 global_route
 global_route -start_incremental
-# Repair reads Steiner estimates: with global-route parasitics it stopped on a net whose routes on the
-# routed database reached 3 of its 4 pins (RSZ-0074).
-estimate_parasitics -placement
+
+# PARASITICS OF THE ROUTED WIRES
+# Repair reads the extracted wires. With global-route parasitics it stopped on a net whose routes on
+# the routed database reached 3 of its 4 pins (RSZ-0074), and Steiner estimates put bank 2's
+# scan-enable branch under the limit that sign-off found it over.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $out_dir/electrical_before.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/electrical_before.spef
+}
 
 # SLEW ON THE TEST NETS
 # Both modes hold test_mode and scan_en constant, and repair leaves a constant net alone, so the
@@ -27,7 +35,7 @@ estimate_parasitics -placement
 # their loads: sign-off found 0.49 ns of slew at the clock muxes' select and 0.37 ns at scan enables
 # in bank 2 (run r19). The case analysis is lifted while repair runs.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design
+repair_design -slew_margin 10
 read_mode func
 
 # NEW AND RESIZED CELLS PLACED
@@ -72,9 +80,32 @@ puts "electrical ECO: $changed_cells cells added, resized or moved; [dict size $
 global_route -end_incremental
 
 # DETAILED ROUTING AND FILL
-# Fill comes after routing, as in the main flow. With fill placed first, pin access found no access
-# point for a scan-enable pin of an untouched collector flop (DRT-1231).
-detailed_route -output_drc $out_dir/electrical_drc.rpt -verbose 1
+# On this routed database the router stopped on a scan-enable pin of a collector flop far from any
+# change, with or without fill placed first (DRT-1231: the pin has no access point). Its net was
+# untouched, so its existing wire met the pin where pin access no longer offers a point. A net
+# named so is routed afresh: its wire is taken out and routing runs again, three times at most.
+proc destroy_net_wire_of_pin {pin_name} {
+  set block [ord::get_db_block]
+  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
+  set inst [$block findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "electrical ECO: no instance $inst_name"
+  }
+  set net [[$inst findITerm $term_name] getNet]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  puts "electrical ECO: wire of [$net getName] taken out for $pin_name"
+}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -variable route_log "detailed_route -output_drc $out_dir/electrical_drc.rpt -verbose 1"} message]} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+    error "electrical ECO: detailed routing stopped: $message"
+  }
+  destroy_net_wire_of_pin $pin_name
+}
 if {[file size $out_dir/electrical_drc.rpt] > 0} {
   error "electrical ECO: detailed routing left violations, see $out_dir/electrical_drc.rpt"
 }
