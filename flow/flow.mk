@@ -124,11 +124,13 @@ $(ECO_OUT): $(FLOW_BUILD)/5_route/eco.sha256 $(ROUTE_OUT)
 # ELECTRICAL ECO ON THE ROUTED DATABASE
 ELECTRICAL_OUT := $(FLOW_BUILD)/5_route/electrical.odb
 $(FLOW_BUILD)/5_route/electrical.sha256: $(ECO_OUT) FORCE
-	$(call content_stamp,$(ECO_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco_electrical.tcl $(SDC_FILES),\
+	$(call content_stamp,$(ECO_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco_electrical.tcl \
+	  flow/eco_electrical_route.tcl $(SDC_FILES),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
 $(ELECTRICAL_OUT): $(FLOW_BUILD)/5_route/electrical.sha256 $(ECO_OUT)
 	$(call run_stage,5_5_eco_electrical,$(OPENROAD_RUN) flow/eco_electrical.tcl)
+	$(call run_stage,5_6_eco_electrical_route,$(OPENROAD_RUN) flow/eco_electrical_route.tcl)
 
 # FILL AND GDS
 FINAL_OUT := $(FLOW_BUILD)/6_final/$(DESIGN).gds

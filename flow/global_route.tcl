@@ -26,7 +26,14 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanou
 # REPAIR AT GLOBAL ROUTE
 # The repaired nets are rerouted incrementally, so every net keeps its guides for the detailed router.
 global_route -start_incremental
-repair_design
+# Both modes hold test_mode and scan_en constant, and repair leaves a constant net alone, so the
+# placement's buffer trees on them were never repaired after the clock tree and hold buffers moved
+# their loads: sign-off found 0.49 ns of slew at the clock muxes' select and up to 0.39 ns at scan
+# enables in bank 2 (run r19). The case analysis is lifted while repair_design runs, with a 10% slew
+# margin, which on the routed database's extracted wires found 17 nets over it (run r19).
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10
+read_mode func
 repair_timing -setup -repair_tns 100
 add_memory_hold_margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
@@ -45,5 +52,9 @@ report_tns
 report_tns -min
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {fanout cap slew} -digits 1 > $out_dir/repaired_worst.rpt
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out_dir/repaired_hold.rpt
+# Slew, capacitance and fanout with the test nets free, as sign-off's electrical item reads them.
+unset_case_analysis [get_ports {test_mode scan_en}]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $out_dir/repaired_electrical.rpt
+read_mode func
 
 save_stage 5_route global
