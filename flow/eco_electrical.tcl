@@ -33,9 +33,12 @@ foreach corner {slow fast} {
 # Both modes hold test_mode and scan_en constant, and repair leaves a constant net alone, so the
 # placement's buffer trees on them were never repaired after the clock tree and hold buffers moved
 # their loads: sign-off found 0.49 ns of slew at the clock muxes' select and 0.37 ns at scan enables
-# in bank 2 (run r19). The case analysis is lifted while repair runs.
+# in bank 2 (run r19). Global routing's repair now frees them too (flow/global_route.tcl), so this
+# stage is the last pass on extracted wires. The case analysis is lifted while repair runs, with a
+# 5% slew margin for the difference between this extraction and sign-off's, so that a net just under
+# the limit does not bring the whole design back to the router.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10
+repair_design -slew_margin 5
 read_mode func
 
 # NEW AND RESIZED CELLS PLACED

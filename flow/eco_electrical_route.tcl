@@ -16,35 +16,27 @@ if {![string is integer -strict $changed_cells]} {
 }
 
 # DETAILED ROUTING AND FILL
-# On this routed database the router stopped on a scan-enable pin of a collector flop far from any
-# change, with or without fill placed first (DRT-1231: the pin has no access point). Its net was
-# untouched, so its existing wire met the pin where pin access no longer offers a point. A net
-# named so is routed afresh: its wire is taken out and routing runs again, four times at most.
-proc destroy_net_wire_of_pin {pin_name} {
-  set block [ord::get_db_block]
-  regexp {^(.*)/([^/]+)$} $pin_name -> inst_name term_name
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    error "electrical ECO: no instance $inst_name"
+# Routing around the existing wires did not fit this machine: with 19 changed cells the router's
+# memory reached 43 GB a fifth of the way through its first pass (run r20), where routing from the
+# guides alone stood at 26 GB, and it had stopped before on a collector flop's scan-enable pin far
+# from any change (DRT-1231, a pin without access point, whose untouched wire met the pin where pin
+# access offers no point). Where the repair changed cells, every signal wire is therefore taken out
+# and the nets are routed afresh along their guides, as in the main flow's detailed routing.
+if {$changed_cells > 0} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr destroyed
+    }
   }
-  set net [[$inst findITerm $term_name] getNet]
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  puts "electrical ECO: wires of $destroyed nets taken out"
+  detailed_route -output_drc $out_dir/electrical_drc.rpt -verbose 1
+  if {[file size $out_dir/electrical_drc.rpt] > 0} {
+    error "electrical ECO: detailed routing left violations, see $out_dir/electrical_drc.rpt"
   }
-  puts "electrical ECO: wire of [$net getName] taken out for $pin_name"
-}
-set max_attempts 4
-for {set attempt 1} {$changed_cells > 0} {incr attempt} {
-  if {![catch {tee -variable route_log "detailed_route -output_drc $out_dir/electrical_drc.rpt -verbose 1"} message]} {
-    break
-  }
-  if {$attempt == $max_attempts || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "electrical ECO: detailed routing stopped: $message"
-  }
-  destroy_net_wire_of_pin $pin_name
-}
-if {$changed_cells > 0 && [file size $out_dir/electrical_drc.rpt] > 0} {
-  error "electrical ECO: detailed routing left violations, see $out_dir/electrical_drc.rpt"
+} else {
+  puts "electrical ECO: no cell changed, wires kept as routed"
 }
 filler_placement $fill_cells
 global_connect
