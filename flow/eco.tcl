@@ -1,5 +1,5 @@
 source flow/session.tcl
-load_stage 5_route
+load_stage 5_route electrical
 set ::clock_tree_built 1
 read_mode func
 set out_dir [stage_dir 5_route]

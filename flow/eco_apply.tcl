@@ -1,5 +1,5 @@
 source flow/session.tcl
-read_db $build_dir/5_route/$design.odb
+read_db $build_dir/5_route/electrical.odb
 set block [ord::get_db_block]
 set out_dir [stage_dir 5_route]
 

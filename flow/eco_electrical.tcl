@@ -1,5 +1,5 @@
 source flow/session.tcl
-load_stage 5_route eco
+load_stage 5_route
 set ::clock_tree_built 1
 read_mode func
 set block [ord::get_db_block]

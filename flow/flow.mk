@@ -112,32 +112,34 @@ $(FLOW_BUILD)/5_route/inputs.sha256: $(GROUTE_OUT) FORCE
 $(ROUTE_OUT): $(FLOW_BUILD)/5_route/inputs.sha256 $(GROUTE_OUT)
 	$(call run_stage,5_2_detailed_route,$(OPENROAD_RUN) flow/route.tcl)
 
-# ECO ON THE ROUTED DATABASE
-ECO_OUT := $(FLOW_BUILD)/5_route/eco.odb
-$(FLOW_BUILD)/5_route/eco.sha256: $(ROUTE_OUT) FORCE
-	$(call content_stamp,$(ROUTE_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES),)
-
-$(ECO_OUT): $(FLOW_BUILD)/5_route/eco.sha256 $(ROUTE_OUT)
-	$(call run_stage,5_3_eco,$(OPENROAD_RUN) flow/eco.tcl)
-	$(call run_stage,5_4_eco_apply,$(OPENROAD_RUN) flow/eco_apply.tcl)
-
 # ELECTRICAL ECO ON THE ROUTED DATABASE
+# It comes ahead of the threshold swaps: where it changes cells, every net is routed again, and the
+# swaps then judge the wires as they end.
 ELECTRICAL_OUT := $(FLOW_BUILD)/5_route/electrical.odb
-$(FLOW_BUILD)/5_route/electrical.sha256: $(ECO_OUT) FORCE
-	$(call content_stamp,$(ECO_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco_electrical.tcl \
+$(FLOW_BUILD)/5_route/electrical.sha256: $(ROUTE_OUT) FORCE
+	$(call content_stamp,$(ROUTE_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco_electrical.tcl \
 	  flow/eco_electrical_route.tcl $(SDC_FILES),\
 	  $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER))
 
-$(ELECTRICAL_OUT): $(FLOW_BUILD)/5_route/electrical.sha256 $(ECO_OUT)
-	$(call run_stage,5_5_eco_electrical,$(OPENROAD_RUN) flow/eco_electrical.tcl)
-	$(call run_stage,5_6_eco_electrical_route,$(OPENROAD_RUN) flow/eco_electrical_route.tcl)
+$(ELECTRICAL_OUT): $(FLOW_BUILD)/5_route/electrical.sha256 $(ROUTE_OUT)
+	$(call run_stage,5_3_eco_electrical,$(OPENROAD_RUN) flow/eco_electrical.tcl)
+	$(call run_stage,5_4_eco_electrical_route,$(OPENROAD_RUN) flow/eco_electrical_route.tcl)
+
+# THRESHOLD-SWAP ECO ON THE ROUTED DATABASE
+ECO_OUT := $(FLOW_BUILD)/5_route/eco.odb
+$(FLOW_BUILD)/5_route/eco.sha256: $(ELECTRICAL_OUT) FORCE
+	$(call content_stamp,$(ELECTRICAL_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco.tcl flow/eco_apply.tcl $(SDC_FILES),)
+
+$(ECO_OUT): $(FLOW_BUILD)/5_route/eco.sha256 $(ELECTRICAL_OUT)
+	$(call run_stage,5_5_eco,$(OPENROAD_RUN) flow/eco.tcl)
+	$(call run_stage,5_6_eco_apply,$(OPENROAD_RUN) flow/eco_apply.tcl)
 
 # FILL AND GDS
 FINAL_OUT := $(FLOW_BUILD)/6_final/$(DESIGN).gds
-$(FLOW_BUILD)/6_final/inputs.sha256: $(ELECTRICAL_OUT) FORCE
-	$(call content_stamp,$(ELECTRICAL_OUT) flow/setup.tcl flow/session.tcl flow/final.tcl flow/stream.py,$(ASAP7_USE_VT))
+$(FLOW_BUILD)/6_final/inputs.sha256: $(ECO_OUT) FORCE
+	$(call content_stamp,$(ECO_OUT) flow/setup.tcl flow/session.tcl flow/final.tcl flow/stream.py,$(ASAP7_USE_VT))
 
-$(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ELECTRICAL_OUT)
+$(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ECO_OUT)
 	$(call run_stage,6_final,$(OPENROAD_RUN) flow/final.tcl)
 	$(call run_stage,6_stream,python3 flow/stream.py)
 
