@@ -7,10 +7,14 @@ set out_dir [stage_dir 5_route]
 set handle [open $out_dir/eco_swaps.txt]
 set count 0
 foreach line [split [read $handle] "\n"] {
-  if {[llength $line] != 2} {
+  # Read as text, not as a Tcl list, which would drop the backslashes of the database's escaped
+  # names (u_bank_0.bank_result_addr\[16\]...) that findInst needs.
+  if {[string trim $line] eq ""} {
     continue
   }
-  lassign $line name master_name
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name master_name]} {
+    error "ECO: unreadable swap line: $line"
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {

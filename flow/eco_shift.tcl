@@ -26,10 +26,14 @@ set handle [open $out_dir/eco_swaps.txt]
 set func_lines [split [string trim [read $handle]] "\n"]
 close $handle
 foreach line $func_lines {
-  if {[llength $line] != 2} {
+  # Read as text, not as a Tcl list, which would drop the backslashes of the database's escaped
+  # names (u_bank_0.bank_result_addr\[16\]...) that findInst needs.
+  if {[string trim $line] eq ""} {
     continue
   }
-  lassign $line name master_name
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> name master_name]} {
+    error "ECO: unreadable swap line: $line"
+  }
   set inst [$block findInst $name]
   set master [[ord::get_db] findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
@@ -45,9 +49,13 @@ foreach inst [$block getInsts] {
 set func_slack {}
 set handle [open $out_dir/eco_func_slack.txt]
 foreach line [split [read $handle] "\n"] {
-  if {[llength $line] == 2} {
-    dict set func_slack {*}$line
+  if {[string trim $line] eq ""} {
+    continue
   }
+  if {![regexp {^(\S+)\s+(\S+)$} [string trim $line] -> pin_name slack]} {
+    error "shift ECO: unreadable slack line: $line"
+  }
+  dict set func_slack $pin_name $slack
 }
 close $handle
 if {[dict size $func_slack] == 0} {
