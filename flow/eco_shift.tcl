@@ -72,8 +72,11 @@ report_worst_slack -min
 report_tns -min
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $out_dir/eco_shift_before.rpt
 
-# A cell is taken where its output keeps the setup slack asked for in both modes. A pin that the
-# functional ECO did not list stops the stage.
+# A cell is taken where its output keeps the setup slack asked for in shift mode, and 40 ps in
+# functional mode, which this session cannot time after the swap: an SDFHx1 made RVT from LVT here
+# cost its functional path 28.6 ps (u_bank_5.lookup_addr[14] with 28.3 ps at QN, then -0.39 ps at
+# sign-off, run r22), more than the 15 ps asked of a launching flop. A pin that the functional ECO
+# did not list stops the stage.
 source flow/hold_swaps.tcl
 proc setup_ok_both_modes {pin slack_ps} {
   global func_slack
@@ -81,7 +84,7 @@ proc setup_ok_both_modes {pin slack_ps} {
   if {![dict exists $func_slack $name]} {
     error "shift ECO: no functional slack for $name"
   }
-  expr {[dict get $func_slack $name] >= $slack_ps && [get_property $pin slack_max] >= $slack_ps}
+  expr {[dict get $func_slack $name] >= max($slack_ps, 40) && [get_property $pin slack_max] >= $slack_ps}
 }
 # The margin is 8 ps, against the functional ECO's 3: shift setup has the tester's 10 ns, so only
 # the functional slack limits a swap, and this stage's reading of the path that sign-off found short
