@@ -20,3 +20,4 @@ r18,dac918d,cts (fixes for the next run),0.2,0,9.8,,,35657,"register leaves 485 
 r19,de96cbc,make signoff (full rebuild),5.6,0,3.1,0,0,35923,"SIGNOFF FAIL: 23 pass; slack, ir, clocks, rtl pass their items but fail on stale pending rows; electrical open (0.49 ns slew on the test_mode select net, 0.39 ns on a scan_en branch); IR VDD 1.42%, VSS 0.88%; clock slew 54.9 ps; 96.2 mW; own clk skew 64.8 ps"
 r20,6e3aa6f,electrical ECO (failed),,,,,,,"four attempts on r19 routed db: RSZ-0074 on global-route parasitics; DRT-1231 twice on an untouched collector SE pin; 17 slew violations repaired on extracted wires (18 buffers, 1 resize) then killed for lack of memory at 43 GB in detailed route"
 r21,c0618a8,make signoff (from global route),5.4,0,-2.1,0,0,35928,"SIGNOFF FAIL: 26 pass; electrical passes every item (worst slew 0.294 ns) and fails on its stale pending row; slack: shift hold -2.1 ps at SS on one scan input (register tree against core tree); IR 1.42%; 96.19 mW; own clk skew 64.8 ps"
+r22,7beeca7,make signoff (from ECO),-0.4,-0.4,0.1,0,0,35928,"SIGNOFF FAIL: 27 pass; slack only: functional setup -0.39 ps at SS on one path whose launching scan flop the shift-mode ECO made RVT; hold passes in both modes (shift FF +0.08 ps); electrical passes; IR 1.42%; 96.19 mW; own checks stopped after SLVT and reserved tracks"
