@@ -21,7 +21,7 @@ saffron_dir,hold_slack_ns,8.1e-05
 saffron_dir,max_delays_ns,1.25
 saffron_dir,period_ns,1.25
 saffron_dir,power_mw,96.1865
-saffron_dir,setup_slack_ns,-0.00039
+saffron_dir,setup_slack_ns,0.005375
 saffron_dir,synth_cells,85171
 saffron_dir,timed_endpoints,88144
 saffron_dir,wire_length_um,929599

@@ -7,42 +7,37 @@ that set over two multicast lanes, counts the acks that say "was a sharer", and 
 agents it did not target when the count falls short. A wrong prediction costs a broadcast, never a
 wrong result. The block is one flat level, `saffron_dir`, with 22 SRAM macros.
 
-![Routed layout (run r22), M4 to M7: port band and coarse tables west, the eight bank pairs with their vectors north and tags south, collectors and issue unit in the north band](runs/r22-routed-layout.png)
+![Routed layout (run r23), M4 to M7: port band and coarse tables west, the eight bank pairs with their vectors north and tags south, collectors and issue unit in the north band](runs/r23-routed-layout.png)
 
 The specification is in `doc/` (plan with floorplan and clocking, interface of ports and registers,
 design review, integration notes). Runs and their records are in `runs/`.
 
 ## Status
 
-The design is **not signed off**. RTL freeze is declared at commit 77db24d, the last commit that
-changed `rtl/`. The frozen RTL was rebuilt from synthesis on its 53% outline with `make signoff` in
-run r19 (commit de96cbc), and from global route on in runs r21 (c0618a8) and r22 (7beeca7):
-placement, clock tree, hold repair in both modes, routing with no DRC violation, the electrical ECO,
-threshold swaps in both modes, extraction, GDS, the hand-off views, the sign-off command in both
-modes and the own checks.
+**SIGNOFF PASS** in run r23 (`make signoff` at commit b3500b6): `SIGNOFF PASS saffron_dir: 28 passed;
+not applicable: frozen, antenna, rebuilt, levels, faults, record`. RTL freeze is declared at commit
+77db24d, the last commit that changed `rtl/`. The frozen RTL was rebuilt from synthesis on its 53%
+outline with `make signoff` in run r19 (commit de96cbc), and from global route on in r21 (c0618a8),
+with the ECO stages run again in r22 (7beeca7) and r23. The flow covers placement, the clock tree,
+hold repair in both modes, routing with no DRC violation, the electrical ECO, threshold swaps in both
+modes, extraction, the GDS, the hand-off views, the sign-off command in both modes and the own
+checks.
 
 Die area on the 53% outline: 322.368 x 203.04 um = 65,454 um2 (core 317.844 x 198.72 um; the frozen
 netlist starts at 52.99%).
 
-Sign-off verdict of r22: SIGNOFF FAIL, with 27 checks passed and one failed. The one failure is
-`slack`: functional setup misses by 0.39 ps at SS on one path, `u_bank_5.lookup_addr[14]` to
-`u_bank_5.merge_valid`, because the new shift-mode hold ECO made that path's launching scan flop RVT
-(it cost 28.6 ps where the flop had 28.3 ps). Commit b3500b6 asks such a swap for 40 ps of
-functional slack; the run that checks it (r23) had not finished when this was written.
+Closed in run r23: setup and hold in both modes at every corner (setup +5.4 ps at SS; shift hold
++1.46 ps at SS and +0.08 ps at FF; functional hold +7.1 ps at FF), removal in shift mode (+0.91 ns),
+electrical (worst slew 0.294 ns against 0.32, no capacitance miss), static IR drop (VDD 1.42%, VSS
+0.88%), clock slew (55.6 ps at TT), the RTL comparison, routing (0 violations, no overflow, every
+third M7 track kept free), DRC, LVS as far as the kit allows, equivalence, crossings, structure, the
+bench on RTL and on the final netlist, coverage and mutants, the grid, power, placement and macros.
 
-Closed in run r22: hold in both modes at every corner (shift +1.46 ps at SS, +0.08 ps at FF;
-functional +8.0 ps at FF), electrical (worst slew 0.294 ns against 0.32, no capacitance miss), static
-IR drop (VDD 1.42%, VSS 0.88%), clock slew (55.6 ps at TT), the RTL comparison, routing (0
-violations, no overflow, every third M7 track kept free), DRC, LVS as far as the kit allows,
-equivalence, crossings, structure, the bench on RTL and on the final netlist, coverage and mutants,
-the grid, power, placement and macros.
-
-Open:
-- Slack: the functional setup miss of 0.39 ps above (r22).
-- Own clock check: `clk` skew is 64.8 ps at SS against the project's 60 ps (FF 37.6 ps), run r21, on
-  the same tree as r19 and r22. 98% of the 19,632 flop and memory clock pins arrive within 293 to
-  327 ps; the earliest are counters of the register block (278 ps) and the latest bank-result and
-  scheduler flops (343 ps). The core leaves are balanced to their 75th percentile only.
+Open (the project's own rows in `signoff/pending`):
+- Own clock check: `clk` skew is 64.8 ps at SS against the project's 60 ps (FF 37.6 ps), in r23 as
+  in r19. 98% of the 19,632 flop and memory clock pins arrive within 293 to 327 ps. The earliest
+  are counters of the register block (278 ps), and the latest are bank-result and scheduler flops
+  (343 ps). The core leaves are balanced only up to their 75th percentile.
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24.
 
 Changes made since r19, each with what it gained:
@@ -58,7 +53,9 @@ Changes made since r19, each with what it gained:
   buffers and routed clean in 2,931 s, and sign-off's electrical check passes every item.
 - The threshold-swap ECO has a shift-mode pass (`flow/eco_shift.tcl`). Shift hold was repaired only
   on placement estimates, and r21 missed it by 2.1 ps at one scan input. The pass took it to +3.3 ps
-  in its own reading, and sign-off's shift hold passed at every corner in r22.
+  in its own reading, and sign-off's shift hold passed at every corner in r22. A swap there needs
+  40 ps of functional setup slack: in r22 a scan flop made RVT cost its functional path 28.6 ps,
+  and setup missed by 0.39 ps. With that floor, r23 passed.
 
 Changes made for r19: a denser grid (M8 every 5.4 um, M7 every 42 tracks, M5 over the register
 files; IR 3.1% to 1.42%), hold repair in shift mode after the tree with `scan_en` free, 10 ps more
@@ -72,10 +69,10 @@ Weaknesses found along the way:
 - About 13,700 hold buffers (12,721 after the tree, 410 in shift mode, 602 at global route): most
   hold misses after the tree are scan inputs between chain neighbours on different clock leaves, and
   the memories' inputs. Stitching the chains along the leaves would cut them; it is not done.
-- Hold margins are thin: shift mode +0.08 ps at FF and +1.46 ps at SS (r22). Both ECO passes take
+- Hold margins are thin: shift mode +0.08 ps at FF and +1.46 ps at SS (r23). Both ECO passes take
   endpoints within a few ps, but neither re-reads the other mode after its swaps.
 - The shift-mode ECO cannot time the functional mode after a swap. It trusts the functional slack
-  written before the swaps, with a 40 ps floor measured on one flop (r22).
+  written before the swaps, with a 40 ps floor measured on one flop (r22, r23).
 - Any cell that the electrical ECO changes costs a full detailed route (about 50 minutes at 12
   threads): routing around the existing wires did not fit in this machine's memory.
 - In this OpenROAD, timing in shift mode with `scan_en` held at 1 leaves 17,900 of 19,709 flops
@@ -85,33 +82,33 @@ Weaknesses found along the way:
 
 ## Targets against measured results
 
-Figures from run r22 (`make signoff` at commit 7beeca7, RTL of 77db24d) unless another run is named.
+Figures from run r23 (`make signoff` at commit b3500b6, RTL of 77db24d) unless another run is named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | -0.39 ps on one path (bank 5, lookup_addr[14] to merge_valid), after the shift-mode ECO slowed its launching flop; +5.4 ps in r21 before that ECO | r22 | open (fix in b3500b6, run r23) |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +1.46 ps (SS), +0.61 ps (TT), +0.08 ps (FF); functional +19.8 ps (SS), +8.0 ps (FF) | r22 | closed |
-| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r22 | closed |
-| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 20.6 ps at most | r22 | closed |
-| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops; the shift simulation passes through every chain | r21 own checks | closed |
-| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7 | r22 bench | closed |
-| peak lookups per cycle | at least 4.0 | 4.000 | r22 bench | closed |
-| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r22 bench | closed |
-| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r22 bench | missed, see below |
-| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 102,098 routed with tree, repair and hold buffers | r22 | over the estimate, within the limit |
-| SLVT share | at most 28% | 7.88% of the final cells | r22 own checks | closed |
-| outline | 1.6:1, 53% at the start | core 317.844 x 198.72 um, 52.99% at the start, 56.5% routed; die 322.368 x 203.04 um (65,454 um2) | r22 | closed |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing and after the electrical ECO's reroute, DRC deck passes | r21, r22 | closed |
-| reserved M7 tracks | no block wire on any | no shape on any of 1,679 reserved tracks | r22 own checks | closed |
-| static IR drop per rail | at most 2% | VDD 1.42%, VSS 0.88%, both at the collectors' address register file | r22 | closed |
-| clock slew | sign-off's 60 ps | 55.6 ps at TT | r22 | closed |
-| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | worst slew 0.294 ns at SS; no pin over in either mode at any corner (0.494 ns in r19) | r22 | closed |
-| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps) | own limits | clk: 278 to 343 ps at SS (skew 64.8 ps) and 160.5 to 198.1 ps at FF (37.6 ps); scan_clk: 303 to 435 ps at SS (131.8 ps) | r21 own checks | clk skew open |
-| power on the workload | reported | 96.19 mW | r22 | reported |
-| coverage | 90% lines and branches | passes (99.37% lines, 99.04% branches) | r22 | closed |
-| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r22 | closed |
-| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes | r22 | closed |
-| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass; slack fails on the 0.39 ps setup miss | r22 | open |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +5.4 ps worst over both modes and every corner (bank 2, lookup_addr[13] to merge_valid); -40.2 ps before the 57 functional threshold swaps | r23 | closed |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +1.46 ps (SS), +0.61 ps (TT), +0.08 ps (FF); functional +19.8 ps (SS), +7.1 ps (FF); removal in shift mode +913 ps | r23 | closed |
+| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r23 | closed |
+| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 20.6 ps at most | r23 | closed |
+| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops; the shift simulation passes through every chain | r23 own checks | closed |
+| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7 | r23 bench | closed |
+| peak lookups per cycle | at least 4.0 | 4.000 | r23 bench | closed |
+| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r23 bench | closed |
+| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r23 bench | missed, see below |
+| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 102,098 routed with tree, repair and hold buffers | r23 | over the estimate, within the limit |
+| SLVT share | at most 28% | 7.88% of the final cells | r23 own checks | closed |
+| outline | 1.6:1, 53% at the start | core 317.844 x 198.72 um, 52.99% at the start, 56.5% routed; die 322.368 x 203.04 um (65,454 um2) | r23 | closed |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing and after the electrical ECO's reroute, DRC deck passes | r21, r23 | closed |
+| reserved M7 tracks | no block wire on any | no shape on any of 1,679 reserved tracks | r23 own checks | closed |
+| static IR drop per rail | at most 2% | VDD 1.42%, VSS 0.88%, both at the collectors' address register file | r23 | closed |
+| clock slew | sign-off's 60 ps | 55.6 ps at TT | r23 | closed |
+| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | worst slew 0.294 ns at SS; no pin over in either mode at any corner (0.494 ns in r19) | r23 | closed |
+| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps) | own limits | clk: 278 to 343 ps at SS (skew 64.8 ps) and 160.5 to 198.1 ps at FF (37.6 ps); scan_clk: 303 to 435 ps at SS (131.8 ps) | r23 own checks | clk skew open |
+| power on the workload | reported | 96.19 mW | r23 | reported |
+| coverage | 90% lines and branches | passes (99.37% lines, 99.04% branches) | r23 | closed |
+| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r23 | closed |
+| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes | r23 | closed |
+| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | r23 | closed |
 
 The collector count was set by the rule of the plan: the value within 16 to 32 that comes nearest
 50,000 cells. No value reaches it, because the lane queues and the banks' write buffers hold most of
