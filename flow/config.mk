@@ -16,9 +16,11 @@ CLOCK_PERIOD_PS := 1250
 SLVT_MAX_PCT    := 28
 
 # FLOORPLAN
-# The core holds 13,451 um2 of scan-inserted cells and 19,999 um2 of macros at 53%, 1.6:1.
+# The core holds 13,451 um2 of scan-inserted cells and 19,999 um2 of macros at 53%. The die is 1.6:1.
+# Rows and M4 tracks line up every 2.16 um from the die's origin, so the core keeps that margin on the
+# west, east and south edges and the north margin takes up the difference (0.6 um).
 DIE_WIDTH       := 322.368
-DIE_HEIGHT      := 203.04
+DIE_HEIGHT      := 201.48
 CORE_ORIGIN     := 2.16
 CORE_WIDTH      := 317.844
 CORE_HEIGHT     := 198.72

@@ -136,6 +136,7 @@ def check_settings(report, settings):
     ratio = float(settings["CORE_WIDTH"]) / float(settings["CORE_HEIGHT"])
     report.check(1.5 <= ratio <= 1.7, "core aspect ratio %.2f is not about 1.6 with wide north and south edges" % ratio)
     report.check(width > height, "the wide edges must face north and south")
+    report.check(abs(width / height - 1.6) <= 0.005, "die aspect ratio %.4f is not 1.6" % (width / height))
 
 
 def check_outline(report, design, settings):
