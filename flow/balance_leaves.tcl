@@ -122,3 +122,96 @@ proc balance_core_leaves {root_inst root_pin {target ""}} {
   puts [format "leaf balancing: %d stages in all; arrival now %.1f to %.1f ps" $added [lindex $final 0] [lindex $final end]]
   return $target
 }
+
+# FINE BALANCING BY DRIVER SIZE
+# A balancing stage moves a leaf by about 25 ps at SS, so leaves stay up to half a stage early, and
+# the late ones above the target were left to hold repair (clk skew 64.8 ps after routing, run r23).
+# Each leaf's own driver, a clone of a clock gate or a buffer, is resized here to the size that brings
+# the leaf nearest the target. A smaller driver must keep the leaf's clock slew under the cap.
+set balance_sizes {
+  ICG {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
+  BUF {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
+       BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+}
+set balance_slew_cap 45.0
+set balance_tolerance 3.0
+
+proc leaf_slew {sinks} {
+  set worst 0.0
+  foreach sink $sinks {
+    set slew [get_property [get_pins $sink] slew_max_rise]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc leaf_driver {net_name} {
+  set net [[ord::get_db_block] findNet $net_name]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc tune_leaf_drivers {root_inst root_pin target {passes 2}} {
+  global balance_sizes balance_slew_cap balance_tolerance
+  set inst [[ord::get_db_block] findInst $root_inst]
+  set leaves [clock_leaf_nets [[$inst findITerm $root_pin] getNet]]
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set resized 0
+    foreach leaf $leaves {
+      lassign $leaf net_name sinks
+      set driver [leaf_driver $net_name]
+      if {$driver eq ""} {
+        continue
+      }
+      set family [string range [[$driver getMaster] getName] 0 2]
+      if {![dict exists $balance_sizes $family]} {
+        continue
+      }
+      set arrival [leaf_arrival $sinks]
+      if {abs($arrival - $target) <= $balance_tolerance} {
+        continue
+      }
+      set start_master [[$driver getMaster] getName]
+      set start_slew [leaf_slew $sinks]
+      set slew_cap [expr {max($balance_slew_cap, $start_slew)}]
+      set best $start_master
+      set best_error [expr {abs($arrival - $target)}]
+      foreach size [dict get $balance_sizes $family] {
+        if {$size eq $start_master} {
+          continue
+        }
+        $driver swapMaster [[ord::get_db] findMaster $size]
+        set error [expr {abs([leaf_arrival $sinks] - $target)}]
+        if {$error < $best_error - 0.5 && [leaf_slew $sinks] <= $slew_cap} {
+          set best $size
+          set best_error $error
+        }
+      }
+      $driver swapMaster [[ord::get_db] findMaster $best]
+      if {$best ne $start_master} {
+        incr resized
+      }
+    }
+    set final {}
+    foreach leaf $leaves {
+      lappend final [leaf_arrival [lindex $leaf 1]]
+    }
+    set final [lsort -real $final]
+    set count [llength $final]
+    puts [format "leaf sizing pass %d: %d drivers resized; arrival %.1f to %.1f ps, 1%% and 99%% at %.1f and %.1f" \
+      $pass $resized [lindex $final 0] [lindex $final end] [lindex $final [expr {$count / 100}]] \
+      [lindex $final [expr {$count * 99 / 100}]]]
+    if {!$resized} {
+      break
+    }
+  }
+}

@@ -180,3 +180,9 @@ PICTURE_WIDTH ?= 900
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_BUILD)/$(PICTURE_STAGE).odb PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_FILE=$(FLOW_BUILD)/$(PICTURE_STAGE).png $(OPENROAD_RUN) flow/picture.tcl
+
+# ANALYSIS SCRIPT IN THE FLOW'S SETTINGS
+# make run-tcl SCRIPT=file.tcl runs a script of one's own with every setting that the stages see.
+.PHONY: run-tcl
+run-tcl:
+	$(OPENROAD_RUN) $(SCRIPT)

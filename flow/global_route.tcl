@@ -29,10 +29,12 @@ global_route -start_incremental
 # Both modes hold test_mode and scan_en constant, and repair leaves a constant net alone, so the
 # placement's buffer trees on them were never repaired after the clock tree and hold buffers moved
 # their loads: sign-off found 0.49 ns of slew at the clock muxes' select and up to 0.39 ns at scan
-# enables in bank 2 (run r19). The case analysis is lifted while repair_design runs, with a 10% slew
-# margin, which on the routed database's extracted wires found 17 nets over it (run r19).
+# enables in bank 2 (run r19). The case analysis is lifted while repair_design runs.
+# With a 10% slew margin here, the extracted wires still had 6 nets over the electrical ECO's 5%
+# (run r21), and their 7 buffers cost a full detailed route. A 20% margin is taken so that the
+# global-route estimate leaves nothing for that ECO.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 10
+repair_design -slew_margin 20
 read_mode func
 repair_timing -setup -repair_tns 100
 add_memory_hold_margin
