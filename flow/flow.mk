@@ -14,6 +14,7 @@ STAGE_LOG = $(FLOW_BUILD)/logs
 RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILE_LIST) 2>/dev/null),\
   $(if $(wildcard $(file)),$(file),$(dir $(RTL_FILE_LIST))$(file)))
 SDC_FILES := constraints/$(DESIGN).common.sdc constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+PIN_FILES := flow/$(DESIGN).pin_order.csv flow/$(DESIGN).pin_groups.csv
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes; the stamp keeps its date otherwise.
@@ -59,8 +60,8 @@ $(SYNTH_OUT): $(FLOW_BUILD)/1_synth/inputs.sha256 $(KIT_STAMP)
 # FLOORPLAN
 FLOORPLAN_OUT := $(FLOW_BUILD)/2_floorplan/$(DESIGN).odb
 $(FLOW_BUILD)/2_floorplan/inputs.sha256: $(SYNTH_OUT) FORCE
-	$(call content_stamp,$(SYNTH_OUT) flow/setup.tcl flow/session.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
-	  flow/scan.tcl flow/checks.tcl $(SDC_FILES),\
+	$(call content_stamp,$(SYNTH_OUT) flow/setup.tcl flow/session.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_FILES) \
+	  flow/pdn.tcl flow/scan.tcl flow/checks.tcl $(SDC_FILES),\
 	  $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_ORIGIN) $(CORE_WIDTH) $(CORE_HEIGHT) $(M7_TRACK_PITCH) \
 	  $(M7_TRACK_OFFSET) $(M7_RESERVE_EVERY) $(MACRO_HALO) $(BANK_CHANNEL) $(NORTH_BAND) $(DONT_USE_CELLS))
 

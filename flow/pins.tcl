@@ -1,16 +1,106 @@
-# Spread the named pins evenly between two positions along one die edge, in the given order.
-# The layers are used in turn, and each pin is centred on a track of its layer.
-proc place_edge_pins {names edge layers from to} {
-  global die_width die_height
-  set track_offset [dict create M4 0.012 M5 0.012 M6 0.016]
-  set track_pitch [dict create M4 0.048 M5 0.048 M6 0.064]
-  set pin_width [dict create M4 0.024 M5 0.024 M6 0.032]
-  set pin_depth 0.3
-  set count [llength $names]
-  set step [expr {($to - $from) / double(max($count, 1))}]
-  set index 0
-  foreach name $names {
-    set layer [lindex $layers [expr {$index % [llength $layers]}]]
+# PIN ORDER AND GROUPS
+# Both files are kept by hand. Every pin of the design must be listed once, and a group's orders
+# must run from 0 without a gap.
+proc read_table {path} {
+  set handle [open $path]
+  set header {}
+  set rows {}
+  while {[gets $handle line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+      continue
+    }
+    set fields [split [string trim $line] ,]
+    if {$header eq ""} {
+      set header $fields
+    } elseif {[llength $fields] != [llength $header]} {
+      close $handle
+      error "$path: expected [llength $header] fields in '$line'"
+    } else {
+      set row {}
+      foreach key $header value $fields {
+        dict set row $key $value
+      }
+      lappend rows $row
+    }
+  }
+  close $handle
+  return $rows
+}
+
+set order_file flow/$design.pin_order.csv
+set group_file flow/$design.pin_groups.csv
+set groups {}
+foreach row [read_table $group_file] {
+  dict set groups [dict get $row group] $row
+}
+set group_pins {}
+set listed {}
+foreach row [read_table $order_file] {
+  set name [dict get $row pin]
+  set group [dict get $row group]
+  if {[dict exists $listed $name]} {
+    error "$order_file: pin $name is listed twice"
+  }
+  dict set listed $name 1
+  if {![dict exists $groups $group]} {
+    error "$order_file: pin $name is in group $group, which $group_file lacks"
+  }
+  if {[dict get $row edge] ne [dict get $groups $group edge]} {
+    error "$order_file: pin $name is on the [dict get $row edge] edge, its group $group on the [dict get $groups $group edge]"
+  }
+  dict lappend group_pins $group $row
+}
+
+set block [ord::get_db_block]
+set missing {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $listed [$bterm getName]]} {
+    lappend missing [$bterm getName]
+  } else {
+    dict unset listed [$bterm getName]
+  }
+}
+if {[llength $missing] || [dict size $listed]} {
+  error "$order_file does not match the design: not listed [join [lrange $missing 0 9]],\
+    not in the design [join [lrange [dict keys $listed] 0 9]]"
+}
+
+# PLACEMENT
+# A group's pins are spread evenly over its span, the first order at the north end of a west span
+# and at the west end of a north or south span. Each pin is centred on a track of its layer.
+set track_offset [dict create M4 0.012 M5 0.012 M6 0.016]
+set track_pitch [dict create M4 0.048 M5 0.048 M6 0.064]
+set pin_width [dict create M4 0.024 M5 0.024 M6 0.032]
+set pin_depth 0.3
+dict for {group group_row} $groups {
+  if {![dict exists $group_pins $group]} {
+    error "$group_file: group $group has no pin"
+  }
+  set rows {}
+  foreach row [dict get $group_pins $group] {
+    lappend rows [list [dict get $row order] $row]
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set count [llength $rows]
+  set from [dict get $group_row from_um]
+  set to [dict get $group_row to_um]
+  set edge [dict get $group_row edge]
+  set step [expr {($to - $from) / double($count)}]
+  set expected 0
+  foreach entry $rows {
+    set row [lindex $entry 1]
+    set name [dict get $row pin]
+    set layer [dict get $row layer]
+    if {[dict get $row order] != $expected} {
+      error "$order_file: group $group has order [dict get $row order] where $expected is due"
+    }
+    if {![dict exists $track_pitch $layer]} {
+      error "$order_file: pin $name is on $layer, not a pin layer (M4, M5, M6)"
+    }
+    set index [expr {$edge eq "west" ? $count - 1 - $expected : $expected}]
     set offset [dict get $track_offset $layer]
     set pitch [dict get $track_pitch $layer]
     set along [expr {$from + ($index + 0.5) * $step}]
@@ -20,67 +110,10 @@ proc place_edge_pins {names edge layers from to} {
       west  { set location [list [expr {$pin_depth / 2}] $along]; set size [list $pin_depth $width] }
       north { set location [list $along [expr {$die_height - $pin_depth / 2}]]; set size [list $width $pin_depth] }
       south { set location [list $along [expr {$pin_depth / 2}]]; set size [list $width $pin_depth] }
+      default { error "$group_file: group $group is on edge $edge, not west, north or south" }
     }
     place_pin -pin_name $name -layer $layer -location $location -pin_size $size
-    incr index
+    incr expected
   }
 }
-
-# Bus bits in index order, least significant first.
-proc bus_bits {name width} {
-  set bits {}
-  for {set bit 0} {$bit < $width} {incr bit} {
-    lappend bits "$name\[$bit\]"
-  }
-  return $bits
-}
-
-# WEST EDGE: REQUEST AND COMPLETION PORTS
-# Each port's pins face its own slice of the west band, port 0 at the north.
-set slice_height [expr {$core_height / 4.0}]
-for {set port 0} {$port < 4} {incr port} {
-  set names [list req${port}_valid req${port}_ready]
-  lappend names {*}[bus_bits req${port}_opcode 3] {*}[bus_bits req${port}_count 7]
-  lappend names {*}[bus_bits req${port}_requester 6] {*}[bus_bits req${port}_tag 6]
-  lappend names {*}[bus_bits req${port}_addr 46]
-  lappend names cpl${port}_valid cpl${port}_ready {*}[bus_bits cpl${port}_status 2]
-  lappend names {*}[bus_bits cpl${port}_requester 6] {*}[bus_bits cpl${port}_tag 6]
-  set top [expr {$core_y + (4 - $port) * $slice_height - 1.0}]
-  set bottom [expr {$core_y + (3 - $port) * $slice_height + 1.0}]
-  place_edge_pins [lreverse $names] west {M4 M6} $bottom $top
-}
-
-# NORTH EDGE: ACKNOWLEDGE PORTS OVER THE COLLECTORS
-set names {}
-for {set ack 0} {$ack < 4} {incr ack} {
-  lappend names ack${ack}_valid ack${ack}_sharer
-  lappend names {*}[bus_bits ack${ack}_collector 5] {*}[bus_bits ack${ack}_agent 6]
-}
-place_edge_pins $names north {M5} [expr {$core_x + $array_x + 8.0}] [expr {$core_x + $array_x + 68.0}]
-
-# NORTH EDGE: MULTICAST PORTS OVER THE ISSUE UNIT
-set names {}
-for {set lane 0} {$lane < 2} {incr lane} {
-  lappend names mc${lane}_valid mc${lane}_ready {*}[bus_bits mc${lane}_collector 5]
-  lappend names {*}[bus_bits mc${lane}_addr 46] {*}[bus_bits mc${lane}_dest 64]
-}
-place_edge_pins $names north {M5} [expr {$core_x + $array_x + 78.0}] [expr {$core_x + $core_width - 2.0}]
-
-# SOUTH EDGE: REGISTER PORT, RESETS AND SCAN IN THE WEST THIRD
-set names [list cfg_req cfg_write cfg_ack {*}[bus_bits cfg_addr 16]]
-for {set bit 0} {$bit < 32} {incr bit} {
-  lappend names "cfg_wdata\[$bit\]" "cfg_rdata\[$bit\]"
-}
-lappend names rst_n cfg_rst_n test_mode scan_en
-for {set chain 0} {$chain < 16} {incr chain} {
-  lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
-}
-place_edge_pins $names south {M5} [expr {$core_x + 1.0}] [expr {$core_x + 68.0}]
-
-# SOUTH EDGE: CLOCKS AT THE CHANNEL MOUTHS
-# The core clock enters at the second bank channel, near the middle of the die, so the tree
-# starts from its centre; the register clock enters at the first channel, nearer its logic.
-set first_channel [expr {$core_x + $array_x + $column_width + $channel / 2}]
-set second_channel [expr {$first_channel + $pair_width + $halo}]
-place_edge_pins {cfg_clk} south {M5} [expr {$first_channel - 0.5}] [expr {$first_channel + 0.5}]
-place_edge_pins {clk scan_clk} south {M5} [expr {$second_channel - 1.0}] [expr {$second_channel + 1.0}]
+puts "pins placed from $order_file: [llength [$block getBTerms]] pins in [dict size $groups] groups"
