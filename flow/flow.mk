@@ -171,7 +171,8 @@ views: $(VIEWS_OUT)
 
 check-floorplan: $(GLOBAL_OUT)
 	python3 scripts/check_floorplan.py --config flow/config.mk \
-	  --def $(FLOW_BUILD)/3_place/global.def --chains $(FLOW_BUILD)/3_place/scan_chains.txt --global-placement
+	  --def $(FLOW_BUILD)/3_place/global.def --chains $(FLOW_BUILD)/3_place/scan_chains.txt \
+	  --pin-order $(firstword $(PIN_FILES)) --global-placement
 
 ci-flow: $(GLOBAL_OUT) check-floorplan
 

@@ -8,10 +8,16 @@ import re
 import sys
 from collections import defaultdict
 
+from pin_order import read_pin_order
+
 MACRO_MASTERS = ("fakeram_256x128", "fakeram_256x64", "fakeregfile_64x64", "fakeregfile_32x46")
 PINS_FACE_WEST = ("N", "FS")
 SYNCHRONIZER_FIRST_STAGES = ("*first_stage*", "*release_stages?0?*", "*assert_stages?0?*")
 TOLERANCE = 0.01
+# Pins are centred on tracks of their layer, so a pin can lie up to half a track pitch outside its
+# group's span.
+SPAN_TOLERANCE = 0.032
+CHECKS = ("settings", "outline", "macros", "pins", "tracks", "chains")
 
 
 class Report:
@@ -303,6 +309,38 @@ def check_pins(report, design):
         report.check(max(ack_x) < min(multicast_x), "ack pins must lie west of the multicast pins")
 
 
+def check_pin_order(report, design, pins, groups):
+    die = design["die"]
+    placed = {name: entry for name, entry in design["pins"].items() if name not in ("VDD", "VSS")}
+    for name in sorted(set(placed) - set(pins)):
+        report.check(False, "pin %s is not in the pin-order file" % name)
+    along = {}
+    for name, (edge, layer, group, order) in sorted(pins.items()):
+        if not report.check(name in placed and placed[name][1] is not None,
+                            "pin %s of the pin-order file is not placed" % name):
+            continue
+        placed_layer, location = placed[name]
+        report.check(edge_of(location, die) == edge, "pin %s is on the %s edge, the pin-order file gives %s" %
+                     (name, edge_of(location, die), edge))
+        report.check(placed_layer == layer, "pin %s is on %s, the pin-order file gives %s" %
+                     (name, placed_layer, layer))
+        position = location[1] if edge in ("west", "east") else location[0]
+        _, start, end = groups[group]
+        report.check(start - SPAN_TOLERANCE <= position <= end + SPAN_TOLERANCE,
+                     "pin %s at %.3f um lies outside the span of group %s (%.3f to %.3f um)" %
+                     (name, position, group, start, end))
+        along.setdefault(group, []).append((order, position, name))
+
+    # The order runs north to south on the west and east edges, west to east on the others.
+    for group, entries in sorted(along.items()):
+        entries.sort()
+        descending = groups[group][0] in ("west", "east")
+        for (_, before, first), (_, after, second) in zip(entries, entries[1:]):
+            in_order = after < before if descending else after > before
+            report.check(in_order, "pin %s is not %s of %s in group %s" %
+                         (second, "south" if descending else "east", first, group))
+
+
 def check_reserved_tracks(report, design, settings):
     pitch = float(settings["M7_TRACK_PITCH"])
     offset = float(settings["M7_TRACK_OFFSET"])
@@ -397,7 +435,10 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--config", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--chains", required=True)
+    parser.add_argument("--chains")
+    parser.add_argument("--pin-order", default="flow/saffron_dir.pin_order.csv",
+                        help="the group table is read from the same folder")
+    parser.add_argument("--only", nargs="+", choices=CHECKS, default=CHECKS)
     parser.add_argument("--global-placement", action="store_true",
                         help="the cells are not legalized yet, so cells over macros are only counted")
     parser.add_argument("--lef-dir", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"),
@@ -406,23 +447,37 @@ def main():
 
     report = Report()
     settings = read_config(args.config)
-    sizes = read_lef_sizes(args.lef_dir)
     design = read_def(args.def_file)
     core = core_box(settings)
 
-    check_settings(report, settings)
-    check_outline(report, design, settings)
-    macros = check_macros(report, design, sizes, settings, core)
-    utilization = check_utilization(report, design, sizes, settings, core, macros)
-    check_keepouts(report, design, sizes, macros, not args.global_placement)
-    check_pins(report, design)
-    reserved, occupied = check_reserved_tracks(report, design, settings)
-    lengths = check_chains(report, design, args.chains, int(settings["SCAN_CHAINS"]))
+    if "settings" in args.only:
+        check_settings(report, settings)
+    if "outline" in args.only:
+        check_outline(report, design, settings)
+    if "macros" in args.only:
+        sizes = read_lef_sizes(args.lef_dir)
+        macros = check_macros(report, design, sizes, settings, core)
+        utilization = check_utilization(report, design, sizes, settings, core, macros)
+        check_keepouts(report, design, sizes, macros, not args.global_placement)
+        print("utilization %.1f%% (target %s%%, limit %s%%)" % (utilization, settings["TARGET_UTIL_PCT"],
+                                                                settings["MAX_UTIL_PCT"]))
+    if "pins" in args.only:
+        check_pins(report, design)
+        try:
+            pins, groups = read_pin_order(args.pin_order)
+        except (OSError, ValueError) as error:
+            report.check(False, "cannot read the pin order: %s" % error)
+        else:
+            check_pin_order(report, design, pins, groups)
+            print("pins %d placed, %d in %s" % (len(design["pins"]), len(pins), args.pin_order))
+    if "tracks" in args.only:
+        reserved, occupied = check_reserved_tracks(report, design, settings)
+        print("reserved M7 tracks %d, shapes on them %d" % (reserved, occupied))
+    if "chains" in args.only:
+        if report.check(args.chains is not None, "no chain file given"):
+            lengths = check_chains(report, design, args.chains, int(settings["SCAN_CHAINS"]))
+            print("scan chains %d, lengths %d to %d" % (len(lengths), min(lengths or [0]), max(lengths or [0])))
 
-    print("utilization %.1f%% (target %s%%, limit %s%%)" % (utilization, settings["TARGET_UTIL_PCT"],
-                                                            settings["MAX_UTIL_PCT"]))
-    print("reserved M7 tracks %d, shapes on them %d" % (reserved, occupied))
-    print("scan chains %d, lengths %d to %d" % (len(lengths), min(lengths or [0]), max(lengths or [0])))
     for failure in report.failures:
         print("FAIL " + failure)
     print("%d passed, %d failed" % (report.passes, len(report.failures)))

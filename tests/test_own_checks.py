@@ -48,6 +48,29 @@ def test_reserved_tracks_occupied_fails():
         assert f"  {kind}: " in output
 
 
+# PIN ORDER IN THE FLOORPLAN
+def pin_order_check(name):
+    return python_check("check_floorplan.py", "--config", os.path.join(ROOT, "flow", "config.mk"),
+                        "--def", case(name), "--only", "pins", "--pin-order", case("own_pins.pin_order.csv"))
+
+
+def test_floorplan_pins_in_order():
+    status, verdict, _ = pin_order_check("own_pins_good.def")
+    assert status == 0 and verdict.endswith(" 0 failed")
+
+
+def test_floorplan_pins_out_of_order_fail():
+    status, verdict, output = pin_order_check("own_pins_bad.def")
+    assert status == 1 and verdict.endswith(" 9 failed")
+    for fault in ("pin req0_ready is not south of req0_valid in group port0",
+                  "pin ack0_valid is on M4, the pin-order file gives M5",
+                  "pin mc0_valid is on the south edge, the pin-order file gives north",
+                  "pin clk at 1.000 um lies outside the span of group core_clocks",
+                  "pin cfg_req of the pin-order file is not placed",
+                  "pin spare_in is not in the pin-order file"):
+        assert "FAIL " + fault in output
+
+
 # SCAN SHIFT
 @pytest.mark.parametrize("simulator", ["icarus", "verilator"])
 def test_scan_shift_good_chains(tmp_path, simulator):
