@@ -7,6 +7,8 @@ OWN_NETLIST      ?= $(OWN_FLOW_BUILD)/6_final/$(OWN_TOP).v
 OWN_ODB          ?= $(OWN_FLOW_BUILD)/6_final/$(OWN_TOP).odb
 OWN_DEF          ?= $(OWN_FLOW_BUILD)/6_final/$(OWN_TOP).def
 OWN_CHAINS       ?= $(OWN_FLOW_BUILD)/6_final/scan_chains.txt
+OWN_LEF          ?= $(OWN_FLOW_BUILD)/views/$(OWN_TOP).lef
+OWN_PIN_ORDER    ?= flow/$(OWN_TOP).pin_order.csv
 OWN_RTL_FILES    ?= rtl/files.f
 OWN_FUNC_SDC     ?= constraints/$(OWN_TOP).func.sdc
 OWN_SHIFT_SDC    ?= constraints/$(OWN_TOP).shift.sdc
@@ -22,7 +24,7 @@ SCAN_CHAINS      ?= 16
 CLOCK_LIMITS_FUNC  ?= clk=60:450 cfg_clk=100:600
 CLOCK_LIMITS_SHIFT ?= scan_clk=150:600
 
-OWN_CHECKS := slvt reserved-tracks clock-tree-func clock-tree-shift scan-shift reset-xsim reset-xsim-rtl
+OWN_CHECKS := slvt reserved-tracks lef clock-tree-func clock-tree-shift scan-shift reset-xsim reset-xsim-rtl
 MODEL_OPTIONS = $(foreach model,$(OWN_MACRO_MODELS),--model $(model))
 OWN_LOG = $(OWN_BUILD)/$@.log
 
@@ -46,6 +48,11 @@ own-reserved-tracks:
 	@mkdir -p $(OWN_BUILD)
 	python3 scripts/check_reserved_tracks.py $(if $(wildcard $(OWN_DEF)),--def $(OWN_DEF),--odb $(OWN_ODB)) \
 	  --layer M7 --every 3 --work $(OWN_BUILD)/reserved_tracks 2>&1 | tee $(OWN_LOG); exit $${PIPESTATUS[0]}
+
+own-lef:
+	@mkdir -p $(OWN_BUILD)
+	python3 scripts/check_lef.py $(OWN_LEF) --macro $(OWN_TOP) --config flow/config.mk --pin-order $(OWN_PIN_ORDER) \
+	  2>&1 | tee $(OWN_LOG); exit $${PIPESTATUS[0]}
 
 own-clock-tree-func own-clock-tree-shift: own-clock-tree-%:
 	@mkdir -p $(OWN_BUILD)

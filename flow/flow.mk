@@ -149,11 +149,19 @@ $(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ECO_OUT)
 # HAND-OFF VIEWS
 VIEWS_OUT := $(FLOW_BUILD)/views/$(DESIGN).lef
 $(FLOW_BUILD)/views/inputs.sha256: $(FINAL_OUT) FORCE
-	$(call content_stamp,$(FINAL_OUT) flow/setup.tcl flow/session.tcl flow/views.tcl $(SDC_FILES),)
+	$(call content_stamp,$(FINAL_OUT) flow/setup.tcl flow/session.tcl flow/views.tcl $(SDC_FILES) $(PIN_FILES),\
+	  $(M7_TRACK_PITCH) $(M7_TRACK_OFFSET) $(M7_RESERVE_EVERY))
 
 $(VIEWS_OUT): $(FLOW_BUILD)/views/inputs.sha256 $(FINAL_OUT)
 	$(call run_stage,7_views_fast,VIEW_CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
 	$(call run_stage,7_views_slow,VIEW_CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
+
+# The check's log is kept only when it passes, so a failed abstract is checked again on the next run.
+VIEWS_CHECK := $(FLOW_BUILD)/views/lef_check.log
+$(VIEWS_CHECK): $(VIEWS_OUT) scripts/check_lef.py scripts/pin_order.py $(PIN_FILES) flow/config.mk
+	python3 scripts/check_lef.py $(VIEWS_OUT) --macro $(DESIGN) --config flow/config.mk \
+	  --pin-order $(firstword $(PIN_FILES)) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 # TARGETS
 .PHONY: synth floorplan global-place place cts global-route route eco eco-electrical final views ci-flow check-floorplan picture
@@ -167,7 +175,7 @@ route: $(ROUTE_OUT)
 eco: $(ECO_OUT)
 eco-electrical: $(ELECTRICAL_OUT)
 final: $(FINAL_OUT)
-views: $(VIEWS_OUT)
+views: $(VIEWS_CHECK)
 
 check-floorplan: $(GLOBAL_OUT)
 	python3 scripts/check_floorplan.py --config flow/config.mk \

@@ -14,9 +14,8 @@ read_spef $build_dir/6_final/$design.spef
 write_timing_model -scene $view_corner -library_name ${design}_$view_corner -cell_name $design \
   $out_dir/${design}_$view_corner.lib
 
-# ABSTRACT, NETLIST, PARASITICS AND CONSTRAINTS
+# NETLIST, PARASITICS AND CONSTRAINTS
 if {$view_corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out_dir/$design.lef
   write_verilog $out_dir/$design.v
   foreach file [list 6_final/$design.spef 6_final/$design.gds] {
     file copy -force $build_dir/$file $out_dir/[file tail $file]
@@ -24,44 +23,130 @@ if {$view_corner eq "slow"} {
   foreach mode {func shift common} {
     file copy -force constraints/$design.$mode.sdc $out_dir/$design.$mode.sdc
   }
+  foreach file [list flow/$design.pin_order.csv flow/$design.pin_groups.csv] {
+    file copy -force $file $out_dir/[file tail $file]
+  }
 
-  # PIN ORDER
-  # One line a pin, edge by edge: west from north to south, north and south from west to east.
+  # ABSTRACT
+  # The tool's cover obstructions close every layer that holds a shape, M7 and the M9 supply pins
+  # included, so its pins are kept and its obstructions replaced. M1 to M6 are closed over the die and
+  # M8 over its grid. M7 is closed except for a band on each reserved track, one wire wide plus the
+  # spacing on either side.
   set block [ord::get_db_block]
   set units [$block getDbUnitsPerMicron]
+  proc microns {value} {
+    return [format %.3f [expr {$value / double($::units)}]]
+  }
+  set lef_file $out_dir/$design.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+  set handle [open $lef_file]
+  set text [read $handle]
+  close $handle
+  set obs_start [string first "\n  OBS\n" $text]
+  set obs_end [string first "\n  END\n" $text $obs_start]
+  if {$obs_start < 0 || $obs_end < 0 || [string first "\n  OBS\n" $text [expr {$obs_start + 1}]] >= 0} {
+    error "$lef_file: expected one OBS section from write_abstract_lef"
+  }
+
   set die [$block getDieArea]
-  set pins {}
-  foreach bterm [$block getBTerms] {
-    if {[$bterm getSigType] in {POWER GROUND}} {
+  set die_box "[microns [$die xMin]] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]]"
+  set obstructions {}
+  foreach layer {M1 M2 M3 M4 M5 M6} {
+    lappend obstructions "    LAYER $layer ;" "      RECT $die_box ;"
+  }
+
+  # The M7 obstructions carry the minimum wire width for spacing, because the block's M7 shapes are
+  # single-track wires. The table's wide-metal spacing would not fit between two tracks.
+  set m7 [[$block getTech] findLayer M7]
+  set clearance [expr {[$m7 getWidth] / 2 + [$m7 getSpacing]}]
+  set track_pitch [expr {round($::env(M7_TRACK_PITCH) * $units)}]
+  set reserved_pitch [expr {$::env(M7_RESERVE_EVERY) * $track_pitch}]
+  set track [expr {round($::env(M7_TRACK_OFFSET) * $units)}]
+  set open_count 0
+  set west [$die xMin]
+  lappend obstructions "    LAYER M7 DESIGNRULEWIDTH [microns [$m7 getWidth]] ;"
+  while {$track < [$die xMax]} {
+    if {$track - $clearance > $west} {
+      lappend obstructions "      RECT [microns $west] [microns [$die yMin]] [microns [expr {$track - $clearance}]] [microns [$die yMax]] ;"
+    }
+    set west [expr {$track + $clearance}]
+    set track [expr {$track + $reserved_pitch}]
+    incr open_count
+  }
+  if {$west < [$die xMax]} {
+    lappend obstructions "      RECT [microns $west] [microns [$die yMin]] [microns [$die xMax]] [microns [$die yMax]] ;"
+  }
+
+  set grid_box {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
       continue
     }
-    foreach bpin [$bterm getBPins] {
-      foreach box [$bpin getBoxes] {
-        set layer [[$box getTechLayer] getName]
-        set x [expr {[$box xMin] + [$box xMax]}]
-        set y [expr {[$box yMin] + [$box yMax]}]
-        set x [expr {$x / 2.0 / $units}]
-        set y [expr {$y / 2.0 / $units}]
-        set distances [dict create west $x east [expr {[$die xMax] / double($units) - $x}] \
-          south $y north [expr {[$die yMax] / double($units) - $y}]]
-        set edge [lindex [lsort -stride 2 -index 1 -real $distances] 0]
-        switch $edge {
-          west { set key [expr {-$y}] }
-          east { set key [expr {-$y}] }
-          default { set key $x }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          set via [$box getTechVia]
+          if {$via eq "NULL"} {
+            set via [$box getBlockVia]
+          }
+          set on_m8 [expr {"M8" in [list [[$via getBottomLayer] getName] [[$via getTopLayer] getName]]}]
+        } else {
+          set on_m8 [expr {[[$box getTechLayer] getName] eq "M8"}]
         }
-        lappend pins [list $edge $key [$bterm getName] [string tolower [$bterm getIoType]] $layer $x $y]
+        if {!$on_m8} {
+          continue
+        }
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {$grid_box eq ""} {
+          set grid_box $corners
+        }
+        lassign $grid_box x0 y0 x1 y1
+        set grid_box [list [expr {min($x0, [$box xMin])}] [expr {min($y0, [$box yMin])}] \
+          [expr {max($x1, [$box xMax])}] [expr {max($y1, [$box yMax])}]]
       }
     }
   }
-  set handle [open $out_dir/$design.pins w]
-  puts $handle "# edge index pin direction layer x_um y_um"
-  foreach edge {west north south east} {
-    set index 0
-    foreach pin [lsort -real -index 1 [lsearch -all -inline -index 0 $pins $edge]] {
-      lassign $pin edge key name direction layer x y
-      puts $handle [format "%-5s %4d %-24s %-6s %s %.3f %.3f" $edge $index $name $direction $layer $x $y]
-      incr index
+  if {$grid_box eq ""} {
+    error "no M8 grid shape found for the abstract"
+  }
+  lassign $grid_box x0 y0 x1 y1
+  lappend obstructions "    LAYER M8 ;" "      RECT [microns $x0] [microns $y0] [microns $x1] [microns $y1] ;"
+
+  set text "[string range $text 0 $obs_start]  OBS\n[join $obstructions \n][string range $text $obs_end end]"
+  set handle [open $lef_file w]
+  puts -nonewline $handle $text
+  close $handle
+  puts "abstract: M1 to M6 over the die, M8 over the grid, M7 open on $open_count reserved tracks"
+
+  # PLACED PINS
+  # One line a pin shape, with its extent along the edge (width) and into the die (depth). The M9
+  # supply straps are area pins, given with their x and y extents.
+  set handle [open $out_dir/$design.pins.csv w]
+  puts $handle "pin,edge,layer,x_um,y_um,width_um,depth_um"
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [[$box getTechLayer] getName]
+        set x [microns [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+        set y [microns [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set height [expr {[$box yMax] - [$box yMin]}]
+        if {[$box xMin] == [$die xMin]} {
+          set edge west
+        } elseif {[$box xMax] == [$die xMax]} {
+          set edge east
+        } elseif {[$box yMax] == [$die yMax]} {
+          set edge north
+        } elseif {[$box yMin] == [$die yMin]} {
+          set edge south
+        } else {
+          set edge area
+        }
+        if {$edge in {west east}} {
+          lassign [list $height $width] width height
+        }
+        puts $handle "[$bterm getName],$edge,$layer,$x,$y,[microns $width],[microns $height]"
+      }
     }
   }
   close $handle

@@ -48,6 +48,31 @@ def test_reserved_tracks_occupied_fails():
         assert f"  {kind}: " in output
 
 
+# LEF ABSTRACT
+def lef_check(name):
+    return python_check("check_lef.py", case(name), "--macro", "own_pins", "--config", case("own_lef_config.mk"),
+                        "--pin-order", case("own_pins.pin_order.csv"))
+
+
+def test_lef_reserved_tracks_open():
+    status, verdict, _ = lef_check("own_lef_good.lef")
+    assert status == 0 and verdict.startswith("LEF PASS: 10 reserved M7 tracks open")
+
+
+def test_lef_closed_track_and_misplaced_pins_fail():
+    status, verdict, output = lef_check("own_lef_bad.lef")
+    assert status == 1 and verdict == "LEF FAIL: 8 faults"
+    for fault in ("M3 is not obstructed over the whole block",
+                  "M9 is obstructed (1 rectangles)",
+                  "reaches into the clearance of the reserved track at x = 0.400 um",
+                  "M7 is open outside the reserved tracks (1 gaps, the first from x = 1.024 to 1.120 um)",
+                  "pin cfg_req of the pin-order file is not in the abstract",
+                  "pin clk does not touch the south edge alone",
+                  "pin req0_ready is on M5, the pin-order file gives M4",
+                  "supply pin VSS is on M8, not M9 alone"):
+        assert fault in output
+
+
 # PIN ORDER IN THE FLOORPLAN
 def pin_order_check(name):
     return python_check("check_floorplan.py", "--config", os.path.join(ROOT, "flow", "config.mk"),
@@ -172,6 +197,7 @@ def test_clock_tree_corner_without_liberty_fails():
 @pytest.mark.parametrize("script, arguments, prefix", [
     ("check_slvt.py", ["missing.v"], "SLVT FAIL"),
     ("check_reserved_tracks.py", ["--def", "missing.def"], "RESERVED TRACKS FAIL"),
+    ("check_lef.py", ["missing.lef"], "LEF FAIL"),
     ("scan_shift_sim.py", ["missing.v", "--chains", "missing.chains"], "SCAN SHIFT FAIL"),
     ("reset_xsim.py", ["--netlist", "missing.v"], "RESET XSIM FAIL"),
 ])
