@@ -21,9 +21,12 @@ south  register port, resets and scan in the west       M5             register 
        third, clocks in the middle                                     reset sources, scan controller
 ====== ================================================ ============== ===============================
 
-The pin-order file in the repository gives every pin's edge, layer and order, and the floorplan script
-places the pins from it. The top should route to the pins in that order to avoid crossing buses at the
-block edge.
+The team's pin-order file (``flow/saffron_dir.pin_order.csv``) gives every pin's edge, layer, group and
+order, and its group table (``flow/saffron_dir.pin_groups.csv``) gives each group's span along its edge.
+Both are kept by hand, and the floorplan script places the pins from them. The order counts north to
+south on the west edge and west to east on the north and south edges. A group's pins are spread evenly
+over its span, each centred on a track of its layer (M4 and M5 at 0.048 um, M6 at 0.064 um). The top
+should route to the pins in that order to avoid crossing buses at the block edge.
 
 The block routes its signals on M2 to M7 and has no signal shape on M8 or M9.
 
@@ -35,8 +38,13 @@ The block leaves every third M7 track free for the top's mesh links that cross t
 are at x = 0.016 + 0.064 i um from the die's west edge, and the reserved ones are i = 0, 3, 6 and so on
 (x = 0.016 + 0.192 k um). No block shape of any net, power included, lies on a reserved track. The die
 width is a whole number of 0.192 um, so the pattern continues unbroken across tiles placed side by
-side. The LEF abstract obstructs M1 to M8 over the block except for the reserved M7 tracks, which it
-leaves open.
+side.
+
+The LEF abstract obstructs M1 to M6 over the whole die and M8 over the block's grid. On M7 it leaves a
+band of 0.096 um open on each of the 1,679 reserved tracks, the 0.032 um wire and the technology's
+0.032 um spacing on either side, and obstructs the rest. The M7 obstructions carry a design-rule width
+of 0.032 um, so the top's router applies the minimum spacing and not the wide-metal spacing of the
+technology's table. M9 holds only the supply pins.
 
 
 Power
@@ -106,12 +114,26 @@ view                content
 GDS                 full layout, macros included
 LEF                 abstract with pins, M9 supply pins and obstructions, reserved M7
                     tracks left open
-Liberty             timing model of the block at SS, TT and FF
+Liberty             timing model of the block at SS and at FF
 netlist             final netlist after scan insertion and ECOs
 SPEF                parasitics of the final routing
 SDC                 constraints by mode, ``func`` and ``shift``
-pin-order file      edge, layer and order of every pin
+pin-order file      edge, layer, group and order of every pin, with the group table
+placed pins         edge, layer, centre, width and depth of every pin shape, read from the
+                    final database (``saffron_dir.pins.csv``)
 ==================  ====================================================================
+
+The views stage checks the abstract against the pin-order file, the technology's M7 rules and the
+reserved-track pitch, and fails if a reserved track or its spacing is obstructed, any other part of
+M7 is open, a pin is not on its edge and layer, or a supply pin is not on M9 alone.
+
+Each Liberty view is written in a session that loads only its own corner's libraries, so the FF view
+never takes the SS clock-to-output. The memories have one typical view, which the FF session reads
+under another library name. On the floorplanned netlist of the 201.48 um die, ``report_checks`` in
+``func`` mode finds no path from an input port to a memory pin, or from a memory pin to an output port,
+without a register between them. The Liberty's port arcs therefore rest on standard cells alone, and
+the typical memory view enters only the block's internal timing, whose figures are estimates
+(Saffron-DIR specification and plan, Memories).
 
 Until the block is signed off, the README lists what is still open, and the views come from the best
 routed database.

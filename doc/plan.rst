@@ -349,7 +349,8 @@ south  register port, resets, scan (west third), clocks     122   M5            
 The counts follow the port widths: 4 x 70 + 4 x 16 on the west, 2 x 117 + 4 x 13 on the north, and
 83 + 5 + 34 on the south. The densest stretch, 234 multicast pins in the east half of the north edge,
 leaves about 0.6 um a pin against the 0.048 um M5 pitch. The team's pin-order file gives every pin's
-edge, layer and order, and the floorplan script reads it.
+edge, layer, group and order, and a group table gives each group's span along its edge. The floorplan
+script places the pins from them, and the floorplan check holds the placed pins to them.
 
 
 Power grid and reserved M7 tracks
@@ -432,8 +433,9 @@ figure                                 run                                      
 =====================================  ==========================================================  =============
 
 Project scripts measure what ``signoff`` does not: the SLVT share (at most 28% of cells), reserved-track
-occupancy on M7 (none allowed), utilization, clock skew and insertion delay, a scan shift simulation
-through every chain, and a four-state reset simulation.
+occupancy on M7 (none allowed), the LEF abstract (every reserved M7 track open with its spacing, every
+pin on the edge and layer of the pin-order file), utilization, clock skew and insertion delay, a scan
+shift simulation through every chain, and a four-state reset simulation.
 
 
 Measured figures
