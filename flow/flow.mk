@@ -14,6 +14,7 @@ STAGE_LOG = $(FLOW_BUILD)/logs
 RTL_FILES = $(foreach file,$(shell sed -e 's|//.*||' -e 's|\#.*||' $(RTL_FILE_LIST) 2>/dev/null),\
   $(if $(wildcard $(file)),$(file),$(dir $(RTL_FILE_LIST))$(file)))
 SDC_FILES := constraints/$(DESIGN).common.sdc constraints/$(DESIGN).func.sdc constraints/$(DESIGN).shift.sdc
+PIN_FILES := flow/$(DESIGN).pin_order.csv flow/$(DESIGN).pin_groups.csv
 
 # CONTENT STAMPS
 # A stage reruns when the hash of its inputs changes; the stamp keeps its date otherwise.
@@ -59,8 +60,8 @@ $(SYNTH_OUT): $(FLOW_BUILD)/1_synth/inputs.sha256 $(KIT_STAMP)
 # FLOORPLAN
 FLOORPLAN_OUT := $(FLOW_BUILD)/2_floorplan/$(DESIGN).odb
 $(FLOW_BUILD)/2_floorplan/inputs.sha256: $(SYNTH_OUT) FORCE
-	$(call content_stamp,$(SYNTH_OUT) flow/setup.tcl flow/session.tcl flow/floorplan.tcl flow/pins.tcl flow/pdn.tcl \
-	  flow/scan.tcl flow/checks.tcl $(SDC_FILES),\
+	$(call content_stamp,$(SYNTH_OUT) flow/setup.tcl flow/session.tcl flow/floorplan.tcl flow/pins.tcl $(PIN_FILES) \
+	  flow/pdn.tcl flow/scan.tcl flow/checks.tcl $(SDC_FILES),\
 	  $(DIE_WIDTH) $(DIE_HEIGHT) $(CORE_ORIGIN) $(CORE_WIDTH) $(CORE_HEIGHT) $(M7_TRACK_PITCH) \
 	  $(M7_TRACK_OFFSET) $(M7_RESERVE_EVERY) $(MACRO_HALO) $(BANK_CHANNEL) $(NORTH_BAND) $(DONT_USE_CELLS))
 
@@ -148,11 +149,19 @@ $(FINAL_OUT): $(FLOW_BUILD)/6_final/inputs.sha256 $(ECO_OUT)
 # HAND-OFF VIEWS
 VIEWS_OUT := $(FLOW_BUILD)/views/$(DESIGN).lef
 $(FLOW_BUILD)/views/inputs.sha256: $(FINAL_OUT) FORCE
-	$(call content_stamp,$(FINAL_OUT) flow/setup.tcl flow/session.tcl flow/views.tcl $(SDC_FILES),)
+	$(call content_stamp,$(FINAL_OUT) flow/setup.tcl flow/session.tcl flow/views.tcl $(SDC_FILES) $(PIN_FILES),\
+	  $(M7_TRACK_PITCH) $(M7_TRACK_OFFSET) $(M7_RESERVE_EVERY))
 
 $(VIEWS_OUT): $(FLOW_BUILD)/views/inputs.sha256 $(FINAL_OUT)
 	$(call run_stage,7_views_fast,VIEW_CORNER=fast $(OPENROAD_RUN) flow/views.tcl)
 	$(call run_stage,7_views_slow,VIEW_CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
+
+# The check's log is kept only when it passes, so a failed abstract is checked again on the next run.
+VIEWS_CHECK := $(FLOW_BUILD)/views/lef_check.log
+$(VIEWS_CHECK): $(VIEWS_OUT) scripts/check_lef.py scripts/pin_order.py $(PIN_FILES) flow/config.mk
+	python3 scripts/check_lef.py $(VIEWS_OUT) --macro $(DESIGN) --config flow/config.mk \
+	  --pin-order $(firstword $(PIN_FILES)) --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef > $@.new; \
+	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 # TARGETS
 .PHONY: synth floorplan global-place place cts global-route route eco eco-electrical final views ci-flow check-floorplan picture
@@ -166,11 +175,12 @@ route: $(ROUTE_OUT)
 eco: $(ECO_OUT)
 eco-electrical: $(ELECTRICAL_OUT)
 final: $(FINAL_OUT)
-views: $(VIEWS_OUT)
+views: $(VIEWS_CHECK)
 
 check-floorplan: $(GLOBAL_OUT)
 	python3 scripts/check_floorplan.py --config flow/config.mk \
-	  --def $(FLOW_BUILD)/3_place/global.def --chains $(FLOW_BUILD)/3_place/scan_chains.txt --global-placement
+	  --def $(FLOW_BUILD)/3_place/global.def --chains $(FLOW_BUILD)/3_place/scan_chains.txt \
+	  --pin-order $(firstword $(PIN_FILES)) --global-placement
 
 ci-flow: $(GLOBAL_OUT) check-floorplan
 
