@@ -155,7 +155,7 @@ $(VIEWS_OUT): $(FLOW_BUILD)/views/inputs.sha256 $(FINAL_OUT)
 	$(call run_stage,7_views_slow,VIEW_CORNER=slow $(OPENROAD_RUN) flow/views.tcl)
 
 # TARGETS
-.PHONY: synth floorplan global-place place cts global-route route eco eco-electrical final views ci-flow check-floorplan picture
+.PHONY: synth floorplan global-place place cts global-route route eco eco-electrical final views ci-flow check-floorplan picture picture-units
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
 global-place: $(GLOBAL_OUT)
@@ -180,3 +180,12 @@ PICTURE_WIDTH ?= 900
 picture:
 	QT_QPA_PLATFORM=offscreen PICTURE_ODB=$(FLOW_BUILD)/$(PICTURE_STAGE).odb PICTURE_WIDTH=$(PICTURE_WIDTH) \
 	  PICTURE_FILE=$(FLOW_BUILD)/$(PICTURE_STAGE).png $(OPENROAD_RUN) flow/picture.tcl
+
+# UNIT PICTURE
+# Either a database or a DEF can be drawn. The cells are coloured by unit and no wires are drawn.
+UNITS_DESIGN ?= $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+UNITS_PICTURE ?= $(basename $(UNITS_DESIGN))_units.png
+picture-units:
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1000 openroad -python -no_init -no_splash -exit \
+	  flow/picture_units.py $(UNITS_DESIGN) $(UNITS_PICTURE)
+	@ls -l $(UNITS_PICTURE)
