@@ -164,7 +164,7 @@ $(VIEWS_CHECK): $(VIEWS_OUT) scripts/check_lef.py scripts/pin_order.py $(PIN_FIL
 	  status=$$?; cat $@.new; if [ $$status -eq 0 ]; then mv $@.new $@; fi; exit $$status
 
 # TARGETS
-.PHONY: synth floorplan global-place place cts global-route route eco eco-electrical final views ci-flow check-floorplan picture
+.PHONY: synth floorplan global-place place cts global-route route eco eco-electrical final views ci-flow check-floorplan picture picture-units
 synth: $(SYNTH_OUT)
 floorplan: $(FLOORPLAN_OUT)
 global-place: $(GLOBAL_OUT)
@@ -196,3 +196,12 @@ picture:
 .PHONY: run-tcl
 run-tcl:
 	$(OPENROAD_RUN) $(SCRIPT)
+
+# UNIT PICTURE
+# Either a database or a DEF can be drawn. The cells are coloured by unit and no wires are drawn.
+UNITS_DESIGN ?= $(FLOW_BUILD)/$(PICTURE_STAGE).odb
+UNITS_PICTURE ?= $(basename $(UNITS_DESIGN))_units.png
+picture-units:
+	QT_QPA_PLATFORM=offscreen PICTURE_WIDTH=1000 openroad -python -no_init -no_splash -exit \
+	  flow/picture_units.py $(UNITS_DESIGN) $(UNITS_PICTURE)
+	@ls -l $(UNITS_PICTURE)
