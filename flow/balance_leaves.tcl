@@ -3,13 +3,13 @@
 # arrival of every leaf net of a clock (a net that reaches register or memory clock pins) is read from
 # the timer at the slow corner, and each leaf that is early by more than half a stage gets one more
 # buffer in front of its register and memory pins, pass by pass, until no leaf is early. The target is
-# a high percentile of the leaf arrivals, so that the few late leaves are left to hold repair rather
-# than delaying the whole clock to them. Clock gates' own clock pins are not moved: a gate's enable
+# the 97th percentile of the leaf arrivals. At the 75th the late quarter was left to hold repair, and
+# the routed skew was 64.8 ps (run r23). Clock gates' own clock pins are not moved: a gate's enable
 # keeps the early clock.
 
 # A BUFx4 stage drove nine flops of a request port with 72 ps of clock slew at TT (run r16).
 set balance_stage_cell BUFx8_ASAP7_75t_L
-set balance_percentile 0.75
+set balance_percentile 0.97
 set balance_max_passes 24
 
 # Leaf nets below a clock net: followed through buffers, inverters and clock gates.
@@ -123,18 +123,35 @@ proc balance_core_leaves {root_inst root_pin {target ""}} {
   return $target
 }
 
-# FINE BALANCING BY DRIVER SIZE
-# A balancing stage moves a leaf by about 25 ps at SS, so leaves stay up to half a stage early, and
-# the late ones above the target were left to hold repair (clk skew 64.8 ps after routing, run r23).
-# Each leaf's own driver, a clone of a clock gate or a buffer, is resized here to the size that brings
-# the leaf nearest the target. A smaller driver must keep the leaf's clock slew under the cap.
-set balance_sizes {
-  ICG {ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L}
-  BUF {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L
-       BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# LATE LEAVES AND LOADED TREE NETS
+# Most leaves that end above the target sit behind a clone of a clock gate that drives 12 or 13 flops,
+# or below a tree buffer whose net also carries several clones' clock pins, with up to 90 ps of slew
+# at SS (run r25). Such drivers are made larger before the leaves are balanced. Making a driver
+# smaller was tried too, but it sped up the other leaves on its input net, and the spread grew.
+set balance_upsize {
+  ICGx2_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx3_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx4_ASAP7_75t_L ICGx5_ASAP7_75t_L
+  BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 }
-set balance_slew_cap 45.0
-set balance_tolerance 3.0
+set balance_slew_limit 50.0
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+proc upsize {inst} {
+  global balance_upsize
+  set master [[$inst getMaster] getName]
+  if {![dict exists $balance_upsize $master]} {
+    return 0
+  }
+  $inst swapMaster [[ord::get_db] findMaster [dict get $balance_upsize $master]]
+  return 1
+}
 
 proc leaf_slew {sinks} {
   set worst 0.0
@@ -147,71 +164,127 @@ proc leaf_slew {sinks} {
   return $worst
 }
 
-proc leaf_driver {net_name} {
-  set net [[ord::get_db_block] findNet $net_name]
-  if {$net eq "NULL"} {
-    return ""
-  }
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
+# Clock pins on a tree net other than its sinks: clock gates and buffers.
+proc tree_nets {root_net} {
+  set queue [list $root_net]
+  set nets {}
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    lappend nets $net
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[string match BUF* $master]} {
+        lappend queue [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend queue [[$inst findITerm GCLK] getNet]
+      }
     }
   }
-  return ""
+  return $nets
 }
 
-proc tune_leaf_drivers {root_inst root_pin target {passes 2}} {
-  global balance_sizes balance_slew_cap balance_tolerance
-  set inst [[ord::get_db_block] findInst $root_inst]
-  set leaves [clock_leaf_nets [[$inst findITerm $root_pin] getNet]]
+proc net_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max_rise]
+    if {$slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+proc speed_up_late_leaves {root_inst root_pin percentile {passes 3}} {
+  global balance_slew_limit
+  set root [[[ord::get_db_block] findInst $root_inst] findITerm $root_pin]
   for {set pass 1} {$pass <= $passes} {incr pass} {
-    set resized 0
-    foreach leaf $leaves {
-      lassign $leaf net_name sinks
-      set driver [leaf_driver $net_name]
-      if {$driver eq ""} {
-        continue
-      }
-      set family [string range [[$driver getMaster] getName] 0 2]
-      if {![dict exists $balance_sizes $family]} {
-        continue
-      }
-      set arrival [leaf_arrival $sinks]
-      if {abs($arrival - $target) <= $balance_tolerance} {
-        continue
-      }
-      set start_master [[$driver getMaster] getName]
-      set start_slew [leaf_slew $sinks]
-      set slew_cap [expr {max($balance_slew_cap, $start_slew)}]
-      set best $start_master
-      set best_error [expr {abs($arrival - $target)}]
-      foreach size [dict get $balance_sizes $family] {
-        if {$size eq $start_master} {
-          continue
-        }
-        $driver swapMaster [[ord::get_db] findMaster $size]
-        set error [expr {abs([leaf_arrival $sinks] - $target)}]
-        if {$error < $best_error - 0.5 && [leaf_slew $sinks] <= $slew_cap} {
-          set best $size
-          set best_error $error
-        }
-      }
-      $driver swapMaster [[ord::get_db] findMaster $best]
-      if {$best ne $start_master} {
-        incr resized
+    set upsized 0
+    foreach net [tree_nets [$root getNet]] {
+      set driver [net_driver $net]
+      if {$driver ne "" && [net_slew $net] > $balance_slew_limit} {
+        incr upsized [upsize $driver]
       }
     }
-    set final {}
+    estimate_parasitics -placement
+    set leaves [clock_leaf_nets [$root getNet]]
+    set arrivals {}
     foreach leaf $leaves {
-      lappend final [leaf_arrival [lindex $leaf 1]]
+      lappend arrivals [leaf_arrival [lindex $leaf 1]]
     }
-    set final [lsort -real $final]
-    set count [llength $final]
-    puts [format "leaf sizing pass %d: %d drivers resized; arrival %.1f to %.1f ps, 1%% and 99%% at %.1f and %.1f" \
-      $pass $resized [lindex $final 0] [lindex $final end] [lindex $final [expr {$count / 100}]] \
-      [lindex $final [expr {$count * 99 / 100}]]]
-    if {!$resized} {
+    set sorted [lsort -real $arrivals]
+    set limit [lindex $sorted [expr {int($percentile * ([llength $sorted] - 1))}]]
+    set late 0
+    foreach leaf $leaves arrival $arrivals {
+      if {$arrival > $limit + 3.0} {
+        set driver [net_driver [[ord::get_db_block] findNet [lindex $leaf 0]]]
+        if {$driver ne ""} {
+          incr late [upsize $driver]
+        }
+      }
+    }
+    estimate_parasitics -placement
+    puts [format "late leaves pass %d: %d loaded tree drivers and %d late leaf drivers made larger; leaves %.1f to %.1f ps" \
+      $pass $upsized $late [lindex $sorted 0] [lindex $sorted end]]
+    if {!$upsized && !$late} {
       break
     }
   }
+}
+
+# FINE STEPS ON THE BALANCING STAGES
+# A balancing stage is alone on its input net, so its size moves its own leaf only. Each stage takes
+# the size that brings its leaf nearest the target, within the slew limit.
+set balance_stage_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+  BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc tune_balance_stages {root_inst root_pin target} {
+  global balance_stage_sizes balance_slew_limit
+  set block [ord::get_db_block]
+  set leaves [clock_leaf_nets [[[$block findInst $root_inst] findITerm $root_pin] getNet]]
+  set resized 0
+  foreach leaf $leaves {
+    lassign $leaf net_name sinks
+    set driver [net_driver [$block findNet $net_name]]
+    if {$driver eq "" || ![string match clock_balance_buf* [$driver getName]]} {
+      continue
+    }
+    set start [[$driver getMaster] getName]
+    set best $start
+    set best_error [expr {abs([leaf_arrival $sinks] - $target)}]
+    foreach size $balance_stage_sizes {
+      $driver swapMaster [[ord::get_db] findMaster $size]
+      set error [expr {abs([leaf_arrival $sinks] - $target)}]
+      if {$error < $best_error - 0.5 && [leaf_slew $sinks] <= $balance_slew_limit} {
+        set best $size
+        set best_error $error
+      }
+    }
+    $driver swapMaster [[ord::get_db] findMaster $best]
+    if {$best ne $start} {
+      incr resized
+    }
+  }
+  set final {}
+  foreach leaf $leaves {
+    lappend final [leaf_arrival [lindex $leaf 1]]
+  }
+  set final [lsort -real $final]
+  set count [llength $final]
+  puts [format "balancing stages resized: %d; leaves %.1f to %.1f ps, 1%% and 99%% at %.1f and %.1f" $resized \
+    [lindex $final 0] [lindex $final end] [lindex $final [expr {$count / 100}]] [lindex $final [expr {$count * 99 / 100}]]]
 }

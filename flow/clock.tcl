@@ -111,11 +111,21 @@ report_clock_skew
 # LEAVES BALANCED BY MEASURED ARRIVAL
 source flow/balance_leaves.tcl
 save_stage 4_cts unbalanced
+speed_up_late_leaves u_core_clock_mux.u_cell Y $balance_percentile
 set core_target [balance_core_leaves u_core_clock_mux.u_cell Y]
 # In shift mode scan_clk drives both trees and the chains run from register-port flops into core
 # flops, which missed hold by 350 ps with the register tree 300 ps ahead (run r16). The register
 # clock's leaves are therefore brought to the core clock's target too.
 balance_core_leaves u_register_clock_mux.u_cell Y $core_target
+# The stages are sized after every stage is in: a buffer inserted after a size change stopped the
+# next estimate with EST-0104.
+# A size change is timed on the wires estimated before it, so the sizes are chosen a second time on
+# a fresh estimate (one leaf read 11 ps later after a fresh estimate than during the first pass, run r25).
+foreach pass {1 2} {
+  tune_balance_stages u_core_clock_mux.u_cell Y $core_target
+  tune_balance_stages u_register_clock_mux.u_cell Y $core_target
+  estimate_parasitics -placement
+}
 detailed_placement
 save_stage 4_cts tree
 
