@@ -81,3 +81,46 @@ own-reset-xsim-rtl:
 	@mkdir -p $(OWN_BUILD)
 	python3 scripts/reset_xsim.py --rtl $(OWN_RTL_FILES) --top $(OWN_TOP) $(MODEL_OPTIONS) \
 	  --work $(OWN_BUILD)/reset_xsim_rtl 2>&1 | tee $(OWN_LOG); exit $${PIPESTATUS[0]}
+
+# FLOORPLAN FIGURES
+# Crossbar wires and slack, M7 use and the clock at the port registers from the routed database, then
+# the sign-off figures that the floorplan note quotes from the run's report.
+FIGURES_ODB        ?= $(OWN_ODB)
+FIGURES_SPEF       ?= $(OWN_FLOW_BUILD)/6_final/$(OWN_TOP).spef
+FIGURES_CLOCK_TREE ?= 1
+FIGURES_REPORT     ?= build/signoff/$(OWN_TOP)
+
+.PHONY: floorplan-figures
+floorplan-figures:
+	@mkdir -p $(OWN_BUILD)
+	ODB_FILE=$(FIGURES_ODB) SPEF_FILE=$(FIGURES_SPEF) CLOCK_TREE_BUILT=$(FIGURES_CLOCK_TREE) \
+	  openroad -python -exit -no_init -no_splash -threads $(OWN_THREADS) scripts/floorplan_figures.py \
+	  > $(OWN_BUILD)/floorplan_figures.log 2>&1; status=$$?; \
+	  grep -v -e '^\[INFO' -e '^\[WARNING' $(OWN_BUILD)/floorplan_figures.log; \
+	  if [ $$status -eq 0 ] && ! tail -n 1 $(OWN_BUILD)/floorplan_figures.log | grep -q '^FLOORPLAN FIGURES DONE'; then \
+	    echo "FLOORPLAN FIGURES FAIL: openroad ended without the figures"; status=1; fi; \
+	  [ $$status -eq 0 ] || exit $$status
+	python3 scripts/signoff_figures.py --report $(FIGURES_REPORT) 2>&1 | tee $(OWN_BUILD)/signoff_figures.log; \
+	  exit $${PIPESTATUS[0]}
+
+# HAND-OFF VIEWS READ BACK
+# Each view is read in a fresh session of its own tool.
+VIEWS_DIR        ?= $(OWN_FLOW_BUILD)/views
+READ_BACK_VIEWS  := lef liberty_slow liberty_fast netlist spef sdc_func sdc_shift pins
+
+.PHONY: read-back-views
+read-back-views:
+	@mkdir -p $(OWN_BUILD); failed=""; \
+	for view in $(READ_BACK_VIEWS); do \
+	  log=$(OWN_BUILD)/read_back_$$view.log; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW=$$view openroad -exit -no_init -no_splash -threads $(OWN_THREADS) \
+	    scripts/read_back_views.tcl > $$log 2>&1; status=$$?; \
+	  grep -v -e '^\[INFO' -e '^\[WARNING' -e '^$$' $$log | tail -n 4; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^READ BACK PASS'; then failed="$$failed $$view"; fi; \
+	done; \
+	log=$(OWN_BUILD)/read_back_gds.log; \
+	klayout -b -r scripts/read_back_gds.py -rd gds=$(VIEWS_DIR)/$(OWN_TOP).gds -rd design=$(OWN_TOP) > $$log 2>&1; \
+	  status=$$?; cat $$log; \
+	  if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^READ BACK PASS'; then failed="$$failed gds"; fi; \
+	if [ -n "$$failed" ]; then echo "READ BACK FAIL:$$failed"; exit 1; fi; \
+	echo "READ BACK PASS: $(READ_BACK_VIEWS) gds"

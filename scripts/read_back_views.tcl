@@ -1,0 +1,193 @@
+proc fail {message} {
+  puts "READ BACK FAIL: $::view: $message"
+  exit 1
+}
+
+proc setting {name} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    fail "$name is not set"
+  }
+  return $::env($name)
+}
+
+proc view_file {suffix} {
+  set file [setting VIEWS_DIR]/[setting DESIGN]$suffix
+  if {![file exists $file]} {
+    fail "no $file"
+  }
+  return $file
+}
+
+# Every read stops on a message that names something missing or unreadable.
+proc read_clean {command} {
+  if {[catch {tee -variable messages $command} error]} {
+    fail "$command: $error"
+  }
+  set bad [regexp -all -inline -line {^.*(ERROR|STA-\d+.*not found|cannot|unsupported).*$} $messages]
+  if {[llength $bad]} {
+    fail "$command:\n[join [lrange $bad 0 9] \n]"
+  }
+}
+
+proc linked_netlist {} {
+  uplevel #0 {
+    source flow/session.tcl
+    read_kit slow
+  }
+  read_clean "read_verilog [view_file .v]"
+  read_clean "link_design [setting DESIGN]"
+}
+
+set view [setting VIEW]
+set design [setting DESIGN]
+
+switch $view {
+  lef {
+    # ABSTRACT
+    set platform [setting PLATFORM_DIR]
+    read_clean "read_lef $platform/lef/asap7_tech_1x_201209.lef"
+    read_clean "read_lef [view_file .lef]"
+    set master [[ord::get_db] findMaster $design]
+    if {$master eq "NULL"} {
+      fail "no macro $design in the LEF"
+    }
+    set units [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set signal 0
+    set supply {}
+    foreach mterm [$master getMTerms] {
+      if {[$mterm getSigType] in {POWER GROUND}} {
+        set layers {}
+        foreach mpin [$mterm getMPins] {
+          foreach box [$mpin getGeometry] {
+            lappend layers [[$box getTechLayer] getName]
+          }
+        }
+        lappend supply "[$mterm getName] on [lsort -unique $layers]"
+      } else {
+        incr signal
+      }
+    }
+    set obstruction_layers {}
+    set m7_boxes {}
+    foreach box [$master getObstructions] {
+      set layer [[$box getTechLayer] getName]
+      lappend obstruction_layers $layer
+      if {$layer eq "M7"} {
+        lappend m7_boxes [list [$box xMin] [$box xMax]]
+      }
+    }
+
+    # RESERVED M7 TRACKS IN THE ABSTRACT
+    set pitch [expr {round([setting M7_TRACK_PITCH] * $units)}]
+    set offset [expr {round([setting M7_TRACK_OFFSET] * $units)}]
+    set every [setting M7_RESERVE_EVERY]
+    set half [expr {[[[[ord::get_db] getTech] findLayer M7] getWidth] / 2}]
+    set reserved 0
+    set covered 0
+    for {set x $offset} {$x < [$master getWidth]} {incr x [expr {$every * $pitch}]} {
+      incr reserved
+      foreach box $m7_boxes {
+        if {[lindex $box 0] < $x + $half && [lindex $box 1] > $x - $half} {
+          incr covered
+          break
+        }
+      }
+    }
+    puts [format "LEF %s: %.3f x %.3f um, class %s, %d signal pins, supply %s" $design \
+      [expr {[$master getWidth] / double($units)}] [expr {[$master getHeight] / double($units)}] \
+      [$master getType] $signal [join $supply ", "]]
+    puts "obstructions on [lsort -unique $obstruction_layers]; [llength $m7_boxes] on M7;\
+      $covered of $reserved reserved M7 tracks under an obstruction"
+  }
+
+  liberty_slow -
+  liberty_fast {
+    # TIMING MODEL
+    set corner [lindex [split $view _] 1]
+    read_clean "read_liberty [view_file _$corner.lib]"
+    set cell [get_lib_cells -quiet ${design}_$corner/$design]
+    if {$cell eq ""} {
+      fail "no cell $design in library ${design}_$corner"
+    }
+    set pins [get_lib_pins -of_objects $cell]
+    set clocks {}
+    foreach pin $pins {
+      if {[get_property $pin is_clock]} {
+        lappend clocks [get_name $pin]
+      }
+    }
+    puts "Liberty ${design}_$corner: cell $design, [llength $pins] pins, clock pins [lsort $clocks]"
+  }
+
+  netlist {
+    linked_netlist
+    set cells [get_cells *]
+    set macros 0
+    foreach cell $cells {
+      if {[[[sta::sta_to_db_inst $cell] getMaster] isBlock]} {
+        incr macros
+      }
+    }
+    puts "netlist $design: [llength $cells] instances, $macros macros, [llength [get_ports *]] ports"
+  }
+
+  spef {
+    linked_netlist
+    read_clean "read_spef [view_file .spef]"
+    sta::with_output_to_variable annotation {report_parasitic_annotation}
+    if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+      fail "unparsed annotation report:\n$annotation"
+    }
+    puts "SPEF $design: $unannotated unannotated nets"
+    if {$unannotated > 0} {
+      puts $annotation
+    }
+  }
+
+  sdc_func -
+  sdc_shift {
+    # CONSTRAINTS BY MODE
+    # The mode files source the common file by its repository path, so they are read from the root.
+    set mode [lindex [split $view _] 1]
+    linked_netlist
+    set ::clock_tree_built 1
+    read_clean "read_sdc [view_file .$mode.sdc]"
+    set clocks {}
+    foreach clock [all_clocks] {
+      lappend clocks "[get_name $clock] [get_property $clock period]"
+    }
+    if {![llength $clocks]} {
+      fail "no clock defined"
+    }
+    puts "SDC $design.$mode: clocks [join $clocks {, }]"
+  }
+
+  pins {
+    # PIN LISTING
+    set handle [open [view_file .pins]]
+    set edges [dict create]
+    set count 0
+    foreach line [split [read $handle] "\n"] {
+      if {$line eq "" || [string match "#*" $line]} {
+        continue
+      }
+      if {![regexp {^(west|north|south|east)\s+\d+\s+\S+\s+(input|output|inout)\s+(M\d)\s} $line -> edge direction layer]} {
+        close $handle
+        fail "unparsed line: $line"
+      }
+      dict lappend edges $edge $layer
+      incr count
+    }
+    close $handle
+    set parts {}
+    foreach edge [dict keys $edges] {
+      lappend parts "$edge [llength [dict get $edges $edge]] on [lsort -unique [dict get $edges $edge]]"
+    }
+    puts "pins $design: $count pins, [join $parts {, }]"
+  }
+
+  default {
+    fail "unknown view (lef, liberty_slow, liberty_fast, netlist, spef, sdc_func, sdc_shift, pins)"
+  }
+}
+puts "READ BACK PASS: $view"
