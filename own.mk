@@ -124,3 +124,14 @@ read-back-views:
 	  if [ $$status -ne 0 ] || ! tail -n 1 $$log | grep -q '^READ BACK PASS'; then failed="$$failed gds"; fi; \
 	if [ -n "$$failed" ]; then echo "READ BACK FAIL:$$failed"; exit 1; fi; \
 	echo "READ BACK PASS: $(READ_BACK_VIEWS) gds"
+
+# CELLS PER UNIT
+# Synthesis as in the flow, with the plan's units kept as modules, for the plan's unit table.
+UNITS_BUILD ?= $(OWN_BUILD)/synth_units
+
+.PHONY: synth-units
+synth-units: $(KIT_STAMP)
+	@mkdir -p $(UNITS_BUILD)
+	UNITS_BUILD=$(UNITS_BUILD) yosys -c scripts/synth_units.tcl > $(UNITS_BUILD)/synth.log 2>&1 || \
+	  { tail -n 20 $(UNITS_BUILD)/synth.log; exit 1; }
+	python3 scripts/unit_cells.py $(UNITS_BUILD)/stat.rpt
