@@ -163,27 +163,59 @@ switch $view {
   }
 
   pins {
-    # PIN LISTING
-    set handle [open [view_file .pins]]
-    set edges [dict create]
-    set count 0
+    # PIN-ORDER FILE AND PLACED PINS
+    # Lines are split at commas, since pin names carry brackets.
+    set ordered [dict create]
+    set handle [open [view_file .pin_order.csv]]
     foreach line [split [read $handle] "\n"] {
-      if {$line eq "" || [string match "#*" $line]} {
+      if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
         continue
       }
-      if {![regexp {^(west|north|south|east)\s+\d+\s+\S+\s+(input|output|inout)\s+(M\d)\s} $line -> edge direction layer]} {
+      if {![regexp {^([^,]+),(west|north|south|east),(M\d),([^,]+),(\d+)$} $line -> name edge layer group order]} {
         close $handle
-        fail "unparsed line: $line"
+        fail "unparsed pin-order line: $line"
       }
-      dict lappend edges $edge $layer
-      incr count
+      dict set ordered $name "$edge $layer"
     }
     close $handle
-    set parts {}
-    foreach edge [dict keys $edges] {
-      lappend parts "$edge [llength [dict get $edges $edge]] on [lsort -unique [dict get $edges $edge]]"
+    set placed [dict create]
+    set supply 0
+    set handle [open [view_file .pins.csv]]
+    foreach line [split [read $handle] "\n"] {
+      if {$line eq "" || [string match "pin,*" $line]} {
+        continue
+      }
+      if {![regexp {^([^,]+),(west|north|south|east|area),(M\d),[-0-9.]+,[-0-9.]+,[0-9.]+,[0-9.]+$} $line -> name edge layer]} {
+        close $handle
+        fail "unparsed placed-pin line: $line"
+      }
+      if {$edge eq "area"} {
+        incr supply
+      } else {
+        dict set placed $name "$edge $layer"
+      }
     }
-    puts "pins $design: $count pins, [join $parts {, }]"
+    close $handle
+    set faults {}
+    dict for {name place} $ordered {
+      if {![dict exists $placed $name]} {
+        lappend faults "$name is not placed"
+      } elseif {[dict get $placed $name] ne $place} {
+        lappend faults "$name is placed on [dict get $placed $name], the pin-order file gives $place"
+      }
+    }
+    if {[dict size $placed] != [dict size $ordered]} {
+      lappend faults "[dict size $placed] signal pins placed, [dict size $ordered] in the pin-order file"
+    }
+    if {[llength $faults]} {
+      fail [join [lrange $faults 0 9] \n]
+    }
+    set edges [dict create]
+    dict for {name place} $placed {
+      dict incr edges [lindex $place 0]
+    }
+    puts "pins $design: [dict size $placed] signal pins as in the pin-order file ([join [dict get $edges] { }]),\
+      $supply supply pin shapes"
   }
 
   default {
