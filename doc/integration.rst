@@ -50,12 +50,29 @@ technology's table. M9 holds only the supply pins.
 Power
 -----
 
-The block's supply pins are its M9 straps, VDD and VSS. The top's M9 grid must meet them. There are no
-supply pins on other layers and no second supply.
+The block has one supply, VDD and VSS, and its supply pins are its M9 straps. There are no supply pins
+on other layers. The grid below them, as built on the clock-tree database of run r25a:
 
-The specification allows a static IR drop of 2% per rail, and the block is signed off at that figure,
-measured from its M9 pins with every macro active. The drop in the top's grid down to those pins adds to
-the block's own, so the top must budget its share on top of the block's 2%.
+=====  =====  ======  ========  ========  ==========  =========================  ========================
+layer  net    straps  width     pitch     direction   centres                    extent
+=====  =====  ======  ========  ========  ==========  =========================  ========================
+M9     VSS    15      1.6 um    21.504    vertical    x = 6.16 + 21.504 k um     y = 2.151 to 200.889 um
+M9     VDD    15      1.6 um    21.504    vertical    x = 9.76 + 21.504 k um     y = 2.151 to 200.889 um
+M8     VSS    37      1.0 um    5.4       horizontal  y = 3.16 + 5.4 k um        x = 2.165 to 319.403 um
+M8     VDD    37      1.0 um    5.4       horizontal  y = 5.86 + 5.4 k um        x = 2.165 to 319.403 um
+M7     VSS    119     0.032 um  2.688     vertical    x = 2.256 + 2.688 k um     the core
+M7     VDD    119     0.032 um  2.688     vertical    x = 2.192 + 2.688 k um     the core
+=====  =====  ======  ========  ========  ==========  =========================  ========================
+
+Pitches are in um and per net, and k counts from 0. The M7 straps are single-track wires on free
+tracks, two in every 42 tracks. The top's grid must connect to every M9 strap. M8 carries no pin, and
+the abstract obstructs it over the grid's extent. Below M7 the grid has M5 and M6 straps at 5.4 um, M1
+and M2 rails on the rows, and M5 macro grids over the memories.
+
+The specification allows a static IR drop of 2% per rail, measured from the block's M9 pins with every
+macro active. Run r23 gave 1.42% on VDD and 0.88% on VSS, both worst at the collectors' address register
+file. The drop in the top's grid down to the block's pins adds to the block's own, so the top must
+budget its share on top of the block's drop.
 
 
 Clocks
@@ -71,27 +88,77 @@ clock          period      relation
 
 The block crosses between ``clk`` and ``cfg_clk`` only inside its register handshake, so the top needs
 no timing between the two clocks at this block. ``clk`` and ``cfg_clk`` must both run while the block is
-in use and during its resets. The port budgets that the top must meet are those of the interface note.
-In functional operation ``test_mode`` and ``scan_en`` are held at 0. In scan shift both are 1 and
-``scan_clk`` drives every flop through the block's own clock muxes.
+in use and during its resets. In functional operation ``test_mode`` and ``scan_en`` are held at 0. In
+scan shift both are 1 and ``scan_clk`` drives every flop through the block's own clock muxes.
+
+Each clock has its own tree inside the block, from its pin to the registers. The top balances its own
+clock against the block's insertion delay at the port registers:
+
+=====================================================  =====================================  ======
+figure                                                 value                                  run
+=====================================================  =====================================  ======
+``clk`` skew between the port registers (sign-off)     20.6 ps                                r23
+``clk`` insertion at every flop and memory, SS         278 to 343 ps                          r23
+``clk`` insertion at the port registers, SS            475.0 to 499.8 ps, mean 485.4 ps,      r25a
+                                                       over 1,424 registers
+``cfg_clk`` insertion at the port registers, SS        484.0 to 488.0 ps over 32 registers    r25a
+=====================================================  =====================================  ======
+
+Run r25a's figures come from the clock-tree database with placement parasitics, before routing, and
+count the registers that a port reaches through buffers and inverters alone. The timing models carry
+the insertion in their arcs.
+
+
+Port budgets
+------------
+
+A budget is the part of the cycle that the outside world uses, for inputs and outputs alike, counted from
+the mean arrival of the block's clock at its port registers. The top must meet these:
+
+=======================================================  ============  ======  ==========================
+ports                                                    clock         mode    budget
+=======================================================  ============  ======  ==========================
+``req<p>_*``, ``cpl<p>_*``                               ``clk``       func    500 ps
+``mc<m>_*``                                              ``clk``       func    560 ps
+``ack<a>_*`` (inputs)                                    ``clk``       func    625 ps
+register port (``cfg_*`` but the reset)                  ``cfg_clk``   func    4 ns
+``scan_in``, ``scan_out``                                ``clk``       func    500 ps
+``scan_in``, ``scan_out``, ``scan_en`` and every other   ``scan_clk``  shift   4 ns
+data port
+``rst_n``, ``cfg_rst_n``                                 ``scan_clk``  shift   1 to 4 ns after the edge
+=======================================================  ============  ======  ==========================
+
+The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. Every
+input goes straight into a register and every output comes straight from one, so a budget is not shared
+with logic inside the block. Sign-off's port-budget check passes on these in both modes (run r23).
 
 
 Resets
 ------
 
 ``rst_n`` (core) and ``cfg_rst_n`` (register port) are asynchronous and active low. Either can be
-asserted and released alone, in any order, and each has the minimum length given in the interface
-note. The block synchronizes both, so the top needs no reset synchronizer of its own for them.
+asserted and released alone, in any order, or together. The block synchronizes both, so the top needs
+no reset synchronizer of its own for them.
+
+=========================  ============================================  ============================================
+                           ``rst_n``                                     ``cfg_rst_n``
+=========================  ============================================  ============================================
+minimum low time           16 ``clk`` cycles                             8 ``cfg_clk`` cycles (80 ns)
+clocks that must run       ``clk``                                       ``cfg_clk`` and ``clk``
+after release              ``req<p>_ready`` rises 260 to 264 ``clk``     a held ``cfg_req`` is served, ``cfg_ack``
+                           cycles later, after the 256-cycle walk        within 10 ``cfg_clk`` cycles
+=========================  ============================================  ============================================
 
 The top must provide:
 
 * the mesh stop reset together with the core, from the same ``rst_n``, so that no ack of a multicast
   sent before a core reset reaches the block after it,
 * ``ack<a>_valid`` held low while ``rst_n`` is low, since the ack ports have no ready,
-* ``clk`` running throughout a core reset, and both clocks throughout a register reset.
+* the clocks of the table throughout each reset.
 
-After a core reset the block clears its predictors in 256 cycles and then raises ``req<p>_ready``. The
-register port stays usable during a core reset and answers the accesses once the core is out of reset.
+The 16 cycles of the core reset include room for the mesh stop. The register port stays usable during a
+core reset and answers its accesses once the core is out of reset. In ``test_mode`` both resets bypass
+their synchronizers, and the tester changes them 1 to 4 ns after ``scan_clk`` rises.
 
 
 Register port
@@ -100,28 +167,70 @@ Register port
 The register port is a four-phase request and acknowledge handshake in ``cfg_clk``, with a 16-bit byte
 address and 32-bit data. The master sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, raises
 ``cfg_req``, holds everything stable until ``cfg_ack`` rises, and lowers ``cfg_req``. It raises
-``cfg_req`` again only after ``cfg_ack`` has fallen. The register map is in the interface note.
+``cfg_req`` again only after ``cfg_ack`` has fallen. The register map is in the interface note. The
+writable registers come out of a core reset as follows, and a register reset changes none of them:
+
+======================  =======  =====  ===========================================================
+register                address  reset  meaning at reset
+======================  =======  =====  ===========================================================
+CONTROL                 0x0000   0      force-broadcast off
+EXACT_MIN_CONF          0x0004   0      an exact hit is used at any confidence
+COARSE_MAX_GROUPS       0x0008   8      a coarse entry is used when at most 8 group bits are set
+======================  =======  =====  ===========================================================
+
+The counters (0x0010 to 0x0030) read 0 after a core reset. STATUS reads ``COLLECTORS`` (16) in bits 5
+to 0, and its walk-done and core-out-of-reset bits show when requests can be sent.
+
+
+Scan
+----
+
+The block has full scan in 16 chains, balanced to within one flop (1,229 or 1,230 flops each in run
+r23). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The six asynchronous flops of the reset
+synchronizers are the only flops left out.
+
+* ``test_mode`` at 1 selects ``scan_clk`` at every clock mux and makes both reset pins act directly.
+  It is held for the whole test.
+* ``scan_en`` at 1 shifts, and it also enables every clock gate so that ``scan_clk`` reaches every flop.
+  ``scan_out[i]`` is the AND of its chain's last flop and ``scan_en``, so it reads 0 when ``scan_en`` is
+  0.
+* ``scan_clk`` shifts at up to 100 MHz, with the 4 ns budgets of the port table on ``scan_in``,
+  ``scan_en`` and ``scan_out``.
+
+The kit's scan flop (``SDFHx1``) has only a QN output, and each flop passes QN to the next flop's scan
+input. A flop therefore holds the bit that it took in, and the bit reaching flop k of a chain has been
+inverted k - 1 times. A chain of odd length delivers the complement of what was shifted in, and one of
+even length the true value. The chain file (``build/saffron_dir/6_final/scan_chains.txt``, written by
+the final stage) gives each chain as a header line with its ports, length and polarity, followed by its
+flops in order from ``scan_in``. The project's own shift simulation of the final netlist passes a
+pattern through every chain (run r23).
+
+Only shift is a timed test mode. A capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not a
+mode of the constraints, so its hold between the register port's tree and the core's tree under one
+``scan_clk`` is not signed off.
 
 
 Hand-off views
 --------------
 
-The Makefile builds every view from a clean checkout:
+The Makefile builds every view from a clean checkout into ``build/saffron_dir/views/``:
 
-==================  ====================================================================
+==================  ========================================================================
 view                content
-==================  ====================================================================
-GDS                 full layout, macros included
+==================  ========================================================================
+GDS                 standard cells, wires and vias of the whole block; the 22 memories are
+                    empty cells named after their masters, because the kit's fake memories
+                    have no layout, and the top merges its memory layouts into them
 LEF                 abstract with pins, M9 supply pins and obstructions, reserved M7
                     tracks left open
-Liberty             timing model of the block at SS and at FF
+Liberty             timing model of the block in ``func`` mode, at SS and at FF
 netlist             final netlist after scan insertion and ECOs
 SPEF                parasitics of the final routing
-SDC                 constraints by mode, ``func`` and ``shift``
+SDC                 constraints by mode, ``func`` and ``shift``, and the common file
 pin-order file      edge, layer, group and order of every pin, with the group table
 placed pins         edge, layer, centre, width and depth of every pin shape, read from the
                     final database (``saffron_dir.pins.csv``)
-==================  ====================================================================
+==================  ========================================================================
 
 The views stage checks the abstract against the pin-order file, the technology's M7 rules and the
 reserved-track pitch, and fails if a reserved track or its spacing is obstructed, any other part of
@@ -133,7 +242,17 @@ under another library name. On the floorplanned netlist of the 201.48 um die, ``
 ``func`` mode finds no path from an input port to a memory pin, or from a memory pin to an output port,
 without a register between them. The Liberty's port arcs therefore rest on standard cells alone, and
 the typical memory view enters only the block's internal timing, whose figures are estimates
-(Saffron-DIR specification and plan, Memories).
+(Saffron-DIR specification and plan, Memories). The timing models hold no shift-mode arcs.
+
+The mode files source the common file by its path in the repository and the sign-off command's
+``sdc.tcl``, whose ``at_mean_arrival`` sets the budgets against the mean clock arrival at the port
+registers. They are therefore read from the repository's root, on a machine with that command.
+
+Each view is read back once in a fresh session of its own tool by ``make read-back-views``: the LEF,
+both Liberty files, the netlist (linked against the kit), the SPEF on that netlist, each mode's SDC
+and the pin-order file against the placed pins in OpenROAD, and the GDS in KLayout in batch mode. The
+read-back fails on a missing view, a read error, a reserved M7 track under an obstruction, or a pin
+placed off the edge and layer of the pin-order file.
 
 Until the block is signed off, the README lists what is still open, and the views come from the best
 routed database.

@@ -98,6 +98,9 @@ switch $view {
       [$master getType] $signal [join $supply ", "]]
     puts "obstructions on [lsort -unique $obstruction_layers]; [llength $m7_boxes] on M7;\
       $covered of $reserved reserved M7 tracks under an obstruction"
+    if {$covered > 0} {
+      fail "$covered reserved M7 tracks lie under an obstruction of the abstract"
+    }
   }
 
   liberty_slow -
