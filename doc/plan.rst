@@ -42,7 +42,36 @@ registers       ``dir_registers``   1       register port in ``cfg_clk``, handsh
 
 The plan adds up to about 55,000 cells at 24 collectors, and most of the excess over 50,000 is the banks'
 write buffers. ``COLLECTORS`` is set at the first synthesis, within 16 to 32, to come nearest 50,000
-cells, and is 16 (run r01). Every SRAM, clock gate, clock mux and synchronizer sits behind its own wrapper module
+cells, and is 16 (run r01).
+
+The build came out far larger than planned. The flow synthesizes flat, to 85,193 cells at 16 collectors
+(runs r19 and r24), so its report has no count per unit. For the count per unit we ran the flow's
+synthesis steps on the same RTL with each unit kept as a module and its wrappers flattened into it
+(``make synth-units``, run r25-synth-units). No logic is optimized across a unit boundary there, so the
+total is 7.3% above the flat figure:
+
+==============  ======  ================  ===================================  ======
+unit            copies  planned cells     synthesized, r25-synth-units         flops
+==============  ======  ================  ===================================  ======
+request port    4       4 x 1,500         4 x 1,768 to 1,769 (7,075)           1,804
+scheduler       1       3,500             4,667                                1,022
+walk            1       small             46                                   9
+bank            8       8 x 3,000         8 x 5,694 to 5,866 (46,756)          9,752
+issue           1       5,500             17,750                               4,256
+collectors      1       24 x 500 + 1,500  10,386 at 16 collectors              1,943
+completion      1       1,500             2,675                                499
+registers       1       1,500             2,039                                390
+top             1                         46 (reset synchronizers, clock       12
+                                          muxes)
+total                   about 55,000      91,440                               19,687
+==============  ======  ================  ===================================  ======
+
+The counts leave out the 22 macros. The banks hold half of the cells. Each has 1,219 flops, of which
+the four-entry write buffer takes 800 (set, two vectors and the tag entries of each entry) and the
+merge register 201, against the plan's 3,000 cells for the whole bank. The issue unit is the other large
+excess, with its eight capture registers of 137 bits, its lane queues and its S-stage selects.
+
+Every SRAM, clock gate, clock mux and synchronizer sits behind its own wrapper module
 (``dir_sram_256x128``, ``dir_sram_256x64``, ``dir_regfile_64x64``, ``dir_regfile_32x46``,
 ``dir_clock_gate``, ``dir_clock_mux``, ``dir_sync``, ``dir_reset_sync``). Widths, opcodes and register
 addresses are localparams in ``dir_pkg``.
@@ -162,7 +191,7 @@ total                                                  66
 So ``COLLECTORS`` collectors carry ``COLLECTORS / 66`` invalidating requests a cycle when no fallback is
 needed: 0.24 at 16, 0.36 at 24, 0.48 at 32. The specification's 0.4 a cycle at 24 collectors needs 27.
 A request that needs a fallback holds its collector for a second round trip. The saturation run measures
-the carry rate of the chosen count, and the README records it.
+the carry rate of the chosen count: 0.206 a cycle at 16 collectors (run r23).
 
 
 Throughput
@@ -311,7 +340,7 @@ west band macro stack                                       4 x 42 = 168 um, 14 
 
 If the logic comes out larger at RTL freeze, the outline is recomputed from the measured area and the
 north and west bands grow with it. The frozen RTL (commit 77db24d) synthesizes to 85,318 cells and
-19,679 flip-flops, 16 um\ :sup:`2` more standard-cell area than the netlist of run r03, so the
+19,679 flip-flops (run r12), 16 um\ :sup:`2` more standard-cell area than the netlist of run r03, so the
 scan-inserted netlist holds about 13,468 um\ :sup:`2` and the core below starts at 52.99%: the outline
 stands as sized.
 
@@ -324,15 +353,19 @@ core to whole rows and sites:
 outline                trial                  from the first synthesis
 =====================  =====================  =====================
 core, um               291.06 x 182.25        317.844 x 198.72
-die, um                295.296 x 186.57       322.368 x 203.04
-die area, um2          55,094                 65,454
+die, um                295.296 x 186.57       322.368 x 201.48
+die area, um2          55,094                 64,951
 north band, um         56.25                  72.72
 bank channel, um       20                     24
 west band, um          71.3                   82.1
 =====================  =====================  =====================
 
-The die is 1,679 x 0.192 um wide. The bank array stays flush east and south, so the north band takes
-the added height, and the channels go back to 24 um because each carries the logic of two banks.
+The die is 1,679 x 0.192 um wide and 201.48 um high, exactly 1.6:1. Rows and M4 tracks line up every
+2.16 um from the die's origin, so the core keeps a 2.16 um margin on the west and south, the east margin
+takes the width's rounding (2.364 um) and the north margin the rest of the height (0.6 um). Up to run
+r23 the die was 203.04 um high (65,454 um\ :sup:`2`) with 2.16 um at the north. The bank array stays
+flush east and south, so the north band takes the added height, and the channels go back to 24 um
+because each carries the logic of two banks.
 
 
 Pins
@@ -397,7 +430,8 @@ The register files were planned at 0.3 mW, but sign-off's power analysis gives t
 4.7 mW on the workload (run r17), the most power per area in the block, hence their denser macro grid.
 
 The standard-cell power comes from the activity of the workload run. The drop in the top's grid up to
-the block's pins adds to the block's own, so the block's 2% is its share of the chip's budget.
+the block's pins adds to the block's own, so the block's 2% is its share of the chip's budget. Run r23
+gave 1.42% on VDD and 0.88% on VSS, both worst at the collectors' address register file.
 
 
 Protocol models
@@ -406,9 +440,39 @@ Protocol models
 Two Murphi models run under ``make model`` outside CI. The message model (request, invalidate, ack,
 fallback, completion) runs at two lines, three agents and two collectors and checks ownership, data,
 order and deadlock, and a message that a state does not expect is an error. The pipeline model runs the
-bank's read-modify-write cycle by cycle with its write buffer, bypass and training entry. What the
-models find, and what each leaves out to stay under five minutes, is recorded here once they have run.
-Every counterexample becomes a bench case.
+bank's read-modify-write cycle by cycle with its write buffer, bypass and training entry.
+
+Each model also runs once with one rule of an earlier plan brought back, and must then fail on the
+property named. In run r25-model (rumur 2025.02.02, three threads) all five runs ended as required:
+
+==================================================  ===========  ============  =======  ==========================================
+run                                                 states       rules fired   time     result
+==================================================  ===========  ============  =======  ==========================================
+message model                                       6,723,877    23,865,948    131 s    no error
+message model, the first plan's UPGRADE             65,141       207,363       0 s      fails: two exclusive owners
+message model, a full first round not a broadcast   3,958        10,640        0 s      fails: empty fallback
+pipeline model                                      1,869,150    43,107,335    153 s    no error
+pipeline model, a merge frees its draining entry    787          2,931         0 s      fails: stored row differs from the newest
+                                                                                        write-back
+==================================================  ===========  ============  =======  ==========================================
+
+What the models found is in the specification: UPGRADE targets its requester and needs the full count
+(the first plan's UPGRADE left a stale requester untargeted and two owners), a first round that reaches
+every agent of ``keep`` counts as a broadcast so that no empty fallback follows it (interface note,
+First-round destination), and a write-back that merges into an entry draining at the same edge keeps the
+entry valid (Lookup pipeline). The design review lists the bench cases that cover them (C1, R2 and R3).
+
+What each model leaves out to stay under five minutes:
+
+* The message model makes the predictor abstract, so a lookup may return any subset of the agents and
+  any invalidating request may go out as a broadcast. It leaves out the bank pipeline, the lane and
+  collector-store queues, training, the register port, resets and stray acks, and allocates any free
+  collector. Acks form an unordered network with one slot per agent and collector.
+* The pipeline model has two sets, two agents and one tag, with confidence saturating at 1, and folds
+  INV, UPGRADE and EVICT into one read-only kind. With one tag the second way stays invalid, so way
+  selection and the victim choice are left to the reference model. Two tags gave more than 12 million
+  states and ran past five minutes. Collectors, the scheduler's round robin and the coarse table are
+  left out, and the arbiter may pick a port request, the training entry or nothing in any cycle.
 
 
 Sign-off set-up
@@ -442,31 +506,34 @@ Measured figures
 ----------------
 
 The measured figures are kept in the table of targets against results in the project overview, each
-with the run and commit that made it, and the runs are recorded under ``runs/``. The two that the
-floorplan answers for are these:
+with the run and commit that made it, and the runs are recorded under ``runs/``. The Saffron-DIR
+floorplan note gives those that the floorplan answers for, bank by bank. The two that the
+specification names are these:
 
-=====================================  ==============================  ============================
+=====================================  ==============================  ================================
 figure                                 measured                        run
-=====================================  ==============================  ============================
-lookup latency, banks 0 to 7           8 cycles at every bank           r02 bench, r17 sign-off bench
-block shapes on reserved M7 tracks     none on any of 1,679 tracks      r17, routed design
-=====================================  ==============================  ============================
+=====================================  ==============================  ================================
+lookup latency, banks 0 to 7           8 cycles at every bank           r23, bench on RTL and on the
+                                                                        final netlist
+block shapes on reserved M7 tracks     none on any of 1,679 tracks      r23, routed design
+=====================================  ==============================  ================================
 
 
 Risks
 -----
 
 * The farthest bank pairs set both crossbars, pair 3 for X1 (about 270 um from the scheduler) and pair 0
-  for X2. Each crossbar has a full stage with no logic, and the 8-cycle bound leaves no spare stage to
+  for X2. On the clock-tree database of run r25a the longest X1 bit runs 298.8 um to bank 7, and the
+  floorplan note gives each stage's wire and slack. Each crossbar has a full stage with no logic, and the 8-cycle bound leaves no spare stage to
   add.
 * Losing a third of M7 moves the buses down. The request crossbar is on M6 and the results run on M5
   and M7 up the channels, which keeps the M4 pin layer free over the macro edges.
 * The ack decode fans out to every collector. The ack inputs are registered at the port and decoded to
   one-hot hit vectors a cycle before they are counted.
-* The first synthesis gave 88,309 cells at 24 collectors, against about 55,000 planned. The issue
+* The first synthesis gave 88,309 cells at 24 collectors (run r01), against about 55,000 planned. The issue
   unit's lane queues and S-stage selects and the banks' write buffers hold most of the excess, and no
   collector count within 16 to 32 reaches 50,000. We chose 16, the nearest. The saturation run then
-  carries 0.206 invalidating requests a cycle, short of the 0.4 that the requirements give for 24.
+  carries 0.206 invalidating requests a cycle (run r23), short of the specification's 0.4 for 24.
 * The macro views are typical only. Timing through the macros is an estimate with a 10% derate.
 * Four lines, one from each LLC slice of the cluster, share each predictor entry because the slice
   ignores ``addr[5:0]``. This costs prediction accuracy on workloads that share pages across slices,
