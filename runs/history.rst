@@ -1,0 +1,44 @@
+Saffron-DIR history of changes
+==============================
+
+The changes that moved the block from one sign-off run to the next, each with what it gained. The run
+records in this folder give the tool's lines and the figures before and after.
+
+
+Since r23
+---------
+
+- The die is 322.368 x 201.48 um (64,951 um\ :sup:`2`), exactly 1.6:1, with the same core. The north
+  margin is 0.6 um, and the west and south margins stay 2.16 um, where rows and M4 tracks line up.
+- The pins are placed from the team's pin-order file and its group table, kept by hand, and the
+  floorplan check holds the placed pins to them.
+- The LEF abstract keeps each reserved M7 track open with its spacing, and the views stage checks it.
+
+
+Since r19
+---------
+
+- Global routing's repair frees ``test_mode`` and ``scan_en`` for ``repair_design``, at a 10% slew
+  margin. Both modes hold them constant, and repair leaves a constant net alone, so r19 had 0.49 ns of
+  slew at the clock muxes' select and 0.39 ns at bank 2's scan enables. At global route 19 nets got 30
+  buffers, and no violator was left (r21).
+- The electrical ECO (``flow/eco_electrical.tcl``, ``flow/eco_electrical_route.tcl``) repairs slew on
+  the extracted wires at a 5% margin, before the threshold swaps. Where it changes cells, every signal
+  wire is taken out and the nets are routed again from their guides, in a session of its own. r20's
+  attempts to route around the existing wires stopped twice on a pin without access point (DRT-1231)
+  and once for lack of memory (43 GB a fifth into the first pass). In r21 it added 7 buffers and routed
+  clean in 2,931 s, and sign-off's electrical check passes every item.
+- The threshold-swap ECO has a shift-mode pass (``flow/eco_shift.tcl``). Shift hold was repaired only
+  on placement estimates, and r21 missed it by 2.1 ps at one scan input. The pass took it to +3.3 ps
+  in its own reading, and sign-off's shift hold passed at every corner in r22. A swap there needs
+  40 ps of functional setup slack: in r22 a scan flop made RVT cost its functional path 28.6 ps, and
+  setup missed by 0.39 ps. With that floor, r23 passed.
+
+
+For r19
+-------
+
+A denser grid (M8 every 5.4 um, M7 every 42 tracks, M5 over the register files; IR 3.1% to 1.42%),
+hold repair in shift mode after the tree with ``scan_en`` free, 10 ps more hold margin at the memories'
+clock pins in the flow's repairs, register arrays mapped a word at a time, and the own clock check's
+skew taken as the spread of late arrivals (records r17 to r19).

@@ -7,31 +7,27 @@ that set over two multicast lanes, counts the acks that say "was a sharer", and 
 agents it did not target when the count falls short. A wrong prediction costs a broadcast, never a
 wrong result. The block is one flat level, `saffron_dir`, with 22 SRAM macros.
 
-![Routed layout (run r23), M4 to M7: port band and coarse tables west, the eight bank pairs with their vectors north and tags south, collectors and issue unit in the north band](runs/r23-routed-layout.png)
+![Placed units of run r26: port slices and coarse tables west, the eight bank pairs with vectors north and tags south, collectors and issue unit in the north band](runs/r26-units.png)
 
-The specification is in `doc/` (plan with floorplan and clocking, interface of ports and registers,
-design review, integration notes). Runs and their records are in `runs/`.
+The specification is in `doc/`: the plan with floorplan and clocking, the interface of ports and
+registers, the floorplan note with the measured figures of the layout, the design review and the
+integration notes. Runs, their records and the history of changes are in `runs/`.
 
 ## Status
 
-**SIGNOFF PASS** in run r23 (`make signoff` at commit b3500b6): `SIGNOFF PASS saffron_dir: 28 passed;
-not applicable: frozen, antenna, rebuilt, levels, faults, record`. RTL freeze is declared at commit
-77db24d, the last commit that changed `rtl/`. The frozen RTL was rebuilt from synthesis on its 53%
-outline with `make signoff` in run r19 (commit de96cbc), and from global route on in r21 (c0618a8),
-with the ECO stages run again in r22 (7beeca7) and r23. The flow covers placement, the clock tree,
-hold repair in both modes, routing with no DRC violation, the electrical ECO, threshold swaps in both
-modes, extraction, the GDS, the hand-off views, the sign-off command in both modes and the own
-checks.
+**SIGNOFF PASS** in run r23 (`make signoff` at commit b3500b6, RTL frozen at 77db24d):
+`SIGNOFF PASS saffron_dir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
+record`. The figures below come from that run unless another is named.
 
-Die area on the 53% outline: 322.368 x 203.04 um = 65,454 um2 (core 317.844 x 198.72 um; the frozen
-netlist starts at 52.99%).
+Since r23 the die is 201.48 um high instead of 203.04 um (exactly 1.6:1, core unchanged), the pins
+are placed from the team's pin-order file, and the LEF abstract leaves the reserved M7 tracks open
+(commits a23e3d8 and later). Run r26, a clean `make signoff`, is the first to take them through
+layout.
 
-Closed in run r23: setup and hold in both modes at every corner (setup +5.4 ps at SS; shift hold
-+1.46 ps at SS and +0.08 ps at FF; functional hold +7.1 ps at FF), removal in shift mode (+0.91 ns),
-electrical (worst slew 0.294 ns against 0.32, no capacitance miss), static IR drop (VDD 1.42%, VSS
-0.88%), clock slew (55.6 ps at TT), the RTL comparison, routing (0 violations, no overflow, every
-third M7 track kept free), DRC, LVS as far as the kit allows, equivalence, crossings, structure, the
-bench on RTL and on the final netlist, coverage and mutants, the grid, power, placement and macros.
+Closed in r23: setup and hold in both modes at every corner, removal in shift mode, electrical, static
+IR drop, clock slew, the RTL comparison, routing with every third M7 track kept free, DRC, LVS as far as
+the kit allows, equivalence, crossings, structure, the bench on RTL and on the final netlist, coverage
+and mutants, the grid, power, placement and macros. Both protocol models pass (run r25-model).
 
 Open (the project's own rows in `signoff/pending`):
 - Own clock check: `clk` skew is 64.8 ps at SS against the project's 60 ps (FF 37.6 ps), in r23 as
@@ -39,28 +35,6 @@ Open (the project's own rows in `signoff/pending`):
   are counters of the register block (278 ps), and the latest are bank-result and scheduler flops
   (343 ps). The core leaves are balanced only up to their 75th percentile.
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24.
-
-Changes made since r19, each with what it gained:
-- Global routing's repair frees `test_mode` and `scan_en` for `repair_design`, at a 10% slew margin.
-  Both modes hold them constant, and repair leaves a constant net alone, so r19 had 0.49 ns of slew
-  at the clock muxes' select and 0.39 ns at bank 2's scan enables. At global route 19 nets got 30
-  buffers, and no violator was left (r21).
-- The electrical ECO (`flow/eco_electrical.tcl`, `flow/eco_electrical_route.tcl`) repairs slew on the
-  extracted wires at a 5% margin, before the threshold swaps. Where it changes cells, every signal
-  wire is taken out and the nets are routed again from their guides, in a session of its own. r20's
-  attempts to route around the existing wires stopped twice on a pin without access point
-  (DRT-1231) and once for lack of memory (43 GB a fifth into the first pass). In r21 it added 7
-  buffers and routed clean in 2,931 s, and sign-off's electrical check passes every item.
-- The threshold-swap ECO has a shift-mode pass (`flow/eco_shift.tcl`). Shift hold was repaired only
-  on placement estimates, and r21 missed it by 2.1 ps at one scan input. The pass took it to +3.3 ps
-  in its own reading, and sign-off's shift hold passed at every corner in r22. A swap there needs
-  40 ps of functional setup slack: in r22 a scan flop made RVT cost its functional path 28.6 ps,
-  and setup missed by 0.39 ps. With that floor, r23 passed.
-
-Changes made for r19: a denser grid (M8 every 5.4 um, M7 every 42 tracks, M5 over the register
-files; IR 3.1% to 1.42%), hold repair in shift mode after the tree with `scan_en` free, 10 ps more
-hold margin at the memories' clock pins in the flow's repairs, register arrays mapped a word at a
-time, and the own clock check's skew taken as the spread of late arrivals (records r17 to r19).
 
 Weaknesses found along the way:
 - Two control mutants survive, in orders that the specification leaves free (run r02).
@@ -79,6 +53,11 @@ Weaknesses found along the way:
   without a rising clock (the kit's clock gates). The flow and the own check free `scan_en` there;
   sign-off times those flops itself.
 - The kit's technology LEF has no antenna rules, so the antenna figure of 0 says nothing.
+- The GDS holds the 22 memories as empty cells, because the kit's fake memories have no layout.
+- The hand-off SDC files source the common file by its repository path and the sign-off command's
+  `sdc.tcl`, so they are read from the repository's root on a machine with that command.
+- Only shift is a timed test mode. A capture cycle under `scan_clk` is not constrained.
+- The scan chain file stays in `build/saffron_dir/6_final/` and is not copied among the views.
 
 ## Targets against measured results
 
@@ -91,13 +70,13 @@ Figures from run r23 (`make signoff` at commit b3500b6, RTL of 77db24d) unless a
 | register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r23 | closed |
 | port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 20.6 ps at most | r23 | closed |
 | scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops; the shift simulation passes through every chain | r23 own checks | closed |
-| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7 | r23 bench | closed |
+| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r23 bench | closed |
 | peak lookups per cycle | at least 4.0 | 4.000 | r23 bench | closed |
 | sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r23 bench | closed |
 | invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r23 bench | missed, see below |
 | cells | about 50,000 (limit 100,000) | 85,171 synthesized; 102,098 routed with tree, repair and hold buffers | r23 | over the estimate, within the limit |
 | SLVT share | at most 28% | 7.88% of the final cells | r23 own checks | closed |
-| outline | 1.6:1, 53% at the start | core 317.844 x 198.72 um, 52.99% at the start, 56.5% routed; die 322.368 x 203.04 um (65,454 um2) | r23 | closed |
+| outline | 1.6:1, 53% at the start | core 317.844 x 198.72 um, 52.99% at the start, 56.5% routed; die 322.368 x 203.04 um (65,454 um2, 1.59:1); since commit a23e3d8 the die is 322.368 x 201.48 um (64,951 um2, 1.6:1) | r23 | die at 1.6:1 not yet through a run |
 | routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing and after the electrical ECO's reroute, DRC deck passes | r21, r23 | closed |
 | reserved M7 tracks | no block wire on any | no shape on any of 1,679 reserved tracks | r23 own checks | closed |
 | static IR drop per rail | at most 2% | VDD 1.42%, VSS 0.88%, both at the collectors' address register file | r23 | closed |
@@ -125,10 +104,13 @@ models.
 | command | what it does |
 |---|---|
 | `bash .ci/run` | the test command: reference-model and own-check tests, sign-off's lock, design, bench, coverage and mutant checks, the flow through global placement with its floorplan and scan checks, and `signoff run --early` on the placed database |
-| `make model` | the two Murphi models (outside CI, about 4 minutes) |
+| `make model` | the two Murphi models and their variants (outside CI, about 5 minutes; rumur from its Debian package) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/saffron_dir/` |
 | `make eco-electrical` | slew repair on the routed database's extracted wires, with `test_mode` and `scan_en` free; where it changes cells, every net is routed again (about 50 minutes at 12 threads) |
 | `make eco` | threshold swaps for setup and hold on the routed database, in functional mode and then in shift mode, listed in their own sessions and made in another (after `eco-electrical`) |
 | `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/saffron_dir.toml --record`, then the own checks (`make own-checks`) |
+| `make floorplan-figures` | the floorplan note's figures from the routed database and the sign-off report: X1 and X2 buses per bank with wire by layer and worst setup slack at SS, M7 use, clock at the port registers, latency per bank, IR drop per rail |
+| `make read-back-views` | reads every hand-off view back once in a fresh session (OpenROAD, and KLayout for the GDS) |
+| `make synth-units` | the flow's synthesis with the plan's units kept as modules, for the cells per unit |
 
 `build/` may be a link to a folder with room for about 20 GB.
