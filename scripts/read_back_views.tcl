@@ -10,8 +10,13 @@ proc setting {name} {
   return $::env($name)
 }
 
+# VIEW_FILE names the one file of a view that is read from elsewhere than VIEWS_DIR.
 proc view_file {suffix} {
-  set file [setting VIEWS_DIR]/[setting DESIGN]$suffix
+  if {[info exists ::env(VIEW_FILE)] && $::env(VIEW_FILE) ne ""} {
+    set file $::env(VIEW_FILE)
+  } else {
+    set file [setting VIEWS_DIR]/[setting DESIGN]$suffix
+  }
   if {![file exists $file]} {
     fail "no $file"
   }
@@ -167,9 +172,13 @@ switch $view {
 
   pins {
     # PIN-ORDER FILE AND PLACED PINS
-    # Lines are split at commas, since pin names carry brackets.
+    # Pin names carry brackets, so each line is matched whole and never read as a Tcl list.
     set ordered [dict create]
-    set handle [open [view_file .pin_order.csv]]
+    set order_file [setting VIEWS_DIR]/$design.pin_order.csv
+    if {![file exists $order_file]} {
+      fail "no $order_file"
+    }
+    set handle [open $order_file]
     foreach line [split [read $handle] "\n"] {
       if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
         continue
@@ -207,8 +216,10 @@ switch $view {
         lappend faults "$name is placed on [dict get $placed $name], the pin-order file gives $place"
       }
     }
-    if {[dict size $placed] != [dict size $ordered]} {
-      lappend faults "[dict size $placed] signal pins placed, [dict size $ordered] in the pin-order file"
+    dict for {name place} $placed {
+      if {![dict exists $ordered $name]} {
+        lappend faults "$name is placed but not in the pin-order file"
+      }
     }
     if {[llength $faults]} {
       fail [join [lrange $faults 0 9] \n]

@@ -73,6 +73,45 @@ def test_lef_closed_track_and_misplaced_pins_fail():
         assert fault in output
 
 
+# VIEW READ-BACK
+def read_back(view, view_file, **settings):
+    return run_check(["openroad", "-exit", "-no_init", "-no_splash", os.path.join(ROOT, "scripts", "read_back_views.tcl")],
+                     dict({"VIEW": view, "VIEW_FILE": case(view_file), "VIEWS_DIR": CASES, "DESIGN": "own_pins",
+                           "PLATFORM_DIR": os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"),
+                           "M7_TRACK_PITCH": "0.064", "M7_TRACK_OFFSET": "0.016", "M7_RESERVE_EVERY": "3"}, **settings))
+
+
+def test_read_back_lef_with_open_tracks():
+    status, verdict, output = read_back("lef", "own_lef_good.lef")
+    assert status == 0 and verdict == "READ BACK PASS: lef"
+    assert "0 of 10 reserved M7 tracks under an obstruction" in output
+
+
+def test_read_back_lef_with_closed_tracks_fails():
+    status, verdict, _ = read_back("lef", "own_read_back_closed.lef")
+    assert status == 1 and verdict == "READ BACK FAIL: lef: 10 reserved M7 tracks lie under an obstruction of the abstract"
+
+
+def test_read_back_pins_as_ordered():
+    status, verdict, _ = read_back("pins", "own_read_back_good.pins.csv")
+    assert status == 0 and verdict == "READ BACK PASS: pins"
+
+
+def test_read_back_misplaced_pins_fail():
+    status, _, output = read_back("pins", "own_read_back_bad.pins.csv")
+    assert status == 1
+    for fault in ("req0_ready is placed on west M6, the pin-order file gives west M4",
+                  "mc0_valid is placed on south M5, the pin-order file gives north M5",
+                  "clk is not placed",
+                  "spare_in is placed but not in the pin-order file"):
+        assert fault in output
+
+
+def test_read_back_missing_view_fails():
+    status, verdict, _ = read_back("liberty_slow", "missing.lib")
+    assert status == 1 and verdict.startswith("READ BACK FAIL: liberty_slow: no ")
+
+
 # PIN ORDER IN THE FLOORPLAN
 def pin_order_check(name):
     return python_check("check_floorplan.py", "--config", os.path.join(ROOT, "flow", "config.mk"),
