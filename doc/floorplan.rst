@@ -180,7 +180,7 @@ signal wire on M7                                  3,744 um, about 0.55% of the 
 The free track length is 3,358 free tracks times the die height. No block shape of any net, power
 included, is allowed on a reserved track. The own reserved-track check reads the final DEF and fails on
 any shape, and the figures script counts the shapes on reserved tracks again from the database by kind
-(signal wire, via, supply strap, pin, fill, macro obstruction). The LEF abstract leaves each reserved
+(signal, supply, pin, fill and macro obstruction, vias included). The LEF abstract leaves each reserved
 track open with its spacing, and the views stage's LEF check fails otherwise.
 
 

@@ -58,7 +58,7 @@ layer  net    straps  width     pitch     direction   centres                   
 =====  =====  ======  ========  ========  ==========  =========================  ========================
 M9     VSS    15      1.6 um    21.504    vertical    x = 6.16 + 21.504 k um     y = 2.151 to 200.889 um
 M9     VDD    15      1.6 um    21.504    vertical    x = 9.76 + 21.504 k um     y = 2.151 to 200.889 um
-M8     VSS    37      1.0 um    5.4       horizontal  y = 3.16 + 5.4 k um        x = 2.165 to 319.403 um
+M8     VSS    37      1.0 um    5.4       horizontal  y = 3.16 + 5.4 k um        x = 2.229 to 319.467 um
 M8     VDD    37      1.0 um    5.4       horizontal  y = 5.86 + 5.4 k um        x = 2.165 to 319.403 um
 M7     VSS    119     0.032 um  2.688     vertical    x = 2.256 + 2.688 k um     the core
 M7     VDD    119     0.032 um  2.688     vertical    x = 2.192 + 2.688 k um     the core

@@ -395,6 +395,41 @@ def merged_length(intervals):
     return total
 
 
+# SUPPLY STRAPS ON M7 TO M9
+def strap_figures(block):
+    units = block.getDbUnitsPerMicron()
+    print()
+    print("SUPPLY STRAPS (centres, widths and extents in um)")
+    for layer in ("M9", "M8", "M7"):
+        for name in ("VSS", "VDD"):
+            net = block.findNet(name)
+            if net is None:
+                raise FiguresError(f"no supply net {name}")
+            boxes = [box for swire in net.getSWires() for box in swire.getWires()
+                     if not box.isVia() and box.getTechLayer().getName() == layer
+                     and box.getWireShapeType() == "STRIPE"]
+            if not boxes:
+                raise FiguresError(f"no {name} stripe on {layer}")
+            vertical = boxes[0].getDY() > boxes[0].getDX()
+            centres = sorted({(box.xMin() + box.xMax()) // 2 if vertical else (box.yMin() + box.yMax()) // 2
+                              for box in boxes})
+            width = min(min(box.getDX(), box.getDY()) for box in boxes)
+            low = min(box.yMin() if vertical else box.xMin() for box in boxes)
+            high = max(box.yMax() if vertical else box.xMax() for box in boxes)
+            pitch = centres[1] - centres[0] if len(centres) > 1 else 0
+            axis = "x" if vertical else "y"
+            print(f"{layer} {name}: {len(centres)} {'vertical' if vertical else 'horizontal'} straps, "
+                  f"width {width / units:.3f}, pitch {pitch / units:.3f}, first at {axis} = {centres[0] / units:.3f}, "
+                  f"from {low / units:.3f} to {high / units:.3f}")
+    pins = Counter()
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            for bpin in bterm.getBPins():
+                for box in bpin.getBoxes():
+                    pins[(bterm.getName(), box.getTechLayer().getName())] += 1
+    print("supply pins: " + ", ".join(f"{count} {name} on {layer}" for (name, layer), count in sorted(pins.items())))
+
+
 # CLOCK AT THE PORT REGISTERS
 def port_register_figures(design, block):
     registers = {}
@@ -473,6 +508,7 @@ def main():
         block, routed = open_session(design)
         crossbar_figures(design, block, routed)
         m7_figures(block)
+        strap_figures(block)
         port_register_figures(design, block)
     except FiguresError as error:
         print(f"FLOORPLAN FIGURES FAIL: {error}")
