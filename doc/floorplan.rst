@@ -22,7 +22,7 @@ item                        value                                derivation
 ==========================  ===================================  =========================================
 core                        317.844 x 198.72 um, 63,162 um2      5,886 sites of 0.054 um, 736 rows of 0.27 um
 core origin                 (2.16, 2.16) um                      rows and M4 tracks coincide every 2.16 um
-die width                   322.368 um                           1,679 x 0.192 um (three M7 pitches)
+die width                   322.368 um                           1,679 x 0.192 um (three M7 pitches each)
 die height                  201.48 um                            die width / 1.6
 die area                    64,951 um2
 margins                     west 2.16, south 2.16, east 2.364,   what the die leaves around the core
@@ -35,13 +35,16 @@ scan-inserted netlist holds 13,451 um\ :sup:`2` of standard cells and the macros
 so 53% needs 63,114 um\ :sup:`2`. We round that to whole sites and rows at 1.6:1, which gives
 317.844 x 198.72 um.
 
-The die width is the core width with a margin on each side, rounded up to a whole number of 0.192 um.
-Every third M7 track is reserved for the top, so with that width the reserved pattern runs on unbroken
-into the next tile. The die height is then the width over 1.6, so the die itself is the specification's
-1.6:1 rectangle. Rows and M4 tracks line up every 2.16 um from the die's origin, and the macros snap to
-that grid in y, so the core starts at (2.16, 2.16) um. The west and south margins are 2.16 um. The east
-margin takes the width's rounding (2.364 um), and the north margin the rest of the height (0.6 um).
-Up to run r23 the die was 203.04 um high, with 2.16 um at the north as well, and 1.59:1.
+The die width is a whole number of 0.192 um, 1,679 x 0.192 um (run r03), which leaves at least
+2.16 um on either side of the core. Every third M7 track is reserved for the top, so with that width
+the reserved pattern runs on unbroken into the next tile. The widest core that fits, 317.952 um, left
+the grid an unrepaired channel (run r04), so the core is 317.844 um. The die height is the width over
+1.6, so the die itself is the specification's 1.6:1 rectangle.
+
+Rows and M4 tracks line up every 2.16 um from the die's origin, and the macros snap to that grid in y,
+so the core starts at (2.16, 2.16) um. The west and south margins are therefore 2.16 um. The east
+margin is what the width leaves (2.364 um), and the north margin the rest of the height (0.6 um). Up to
+run r23 the die was 203.04 um high, with 2.16 um at the north as well, and 1.59:1.
 
 
 Macro placement
@@ -148,16 +151,17 @@ X1     6 (pair 3)    244.8        9,476 (estimate)    +539.0              r25a, 
 X2     0 (pair 0)    138.0        9,724 (estimate)    +771.3              r25a, clock tree, no wires
 =====  ============  ===========  ==================  ==================  ===========================
 
-Run r25a's figures come from the clock-tree database with placement parasitics. Its wire is the sum of
-the nets' half perimeters, so it is an estimate. The worst path of X1 ends at bank 6's lookup clock
-gate enable and that of X2 at a capture clock gate of the issue unit. The block's worst setup path in
+The farthest bank is the one whose bits travel furthest on average. Bank 7, the other bank of pair 3,
+has the single longest X1 bit (298.8 um) and the worst X1 slack (+523.7 ps). Run r25a's figures come
+from the clock-tree database with placement parasitics. Its wire is the sum of the nets' half
+perimeters, so it is an estimate. The worst path of X1 ends at bank 6's lookup clock gate enable and
+that of X2 at a capture clock gate of the issue unit. The block's worst setup path in
 run r23 was +5.4 ps at SS inside stage B of bank 2 (lookup address to merge register), so neither
 crossbar stage set the block's slack there.
 
 Which layers the buses take is known only from the routed wires, and run r25a has none. The plan routes
-X1 east on M6 and the bank results north up the channels on M5 and M7 and then east on M6. In run r15's global
-routing, M7 carried 0.88% of its capacity, so the buses did not crowd the two thirds of M7 that the
-block keeps.
+X1 east on M6 and the bank results north up the channels on M5 and M7 and then east on M6. In run r15's
+global routing M7 carried 0.88% of its capacity, so the buses ran almost wholly below M7.
 
 
 Reserved M7 tracks

@@ -442,7 +442,7 @@ fallback, completion) runs at two lines, three agents and two collectors and che
 order and deadlock, and a message that a state does not expect is an error. The pipeline model runs the
 bank's read-modify-write cycle by cycle with its write buffer, bypass and training entry.
 
-Each model also runs once with one rule of an earlier plan brought back, and must then fail on the
+Each model also runs once with a rule that the design dropped brought back, and must then fail on the
 property named. In run r25-model (rumur 2025.02.02, three threads) all five runs ended as required:
 
 ==================================================  ===========  ============  =======  ==========================================

@@ -493,10 +493,10 @@ def port_register_figures(design, block):
         if setting("CLOCK_TREE_BUILT", "1") != "1":
             print(f"{clock}: {len(values)} registers; insertion not measured, the clocks are ideal")
             continue
-        mean = tcl(design, f"mean_clock_arrival {clock}")
+        mean = float(tcl(design, f"mean_clock_arrival {clock}"))
         print(f"{clock}: {len(values)} registers, {min(values):.1f} to {max(values):.1f} ps "
               f"(spread {max(values) - min(values):.1f} ps, mean {sum(values) / len(values):.1f} ps); "
-              f"mean_clock_arrival {mean}")
+              f"mean_clock_arrival {mean:.1f} ps")
     if "clk" not in arrivals:
         raise FiguresError("no clk port register found")
 
