@@ -18,7 +18,7 @@ SLVT_MAX_PCT    := 28
 # FLOORPLAN
 # The core holds 13,451 um2 of scan-inserted cells and 19,999 um2 of macros at 53%. The die is 1.6:1.
 # Rows and M4 tracks line up every 2.16 um from the die's origin, so the core keeps that margin on the
-# west, east and south edges and the north margin takes up the difference (0.6 um).
+# west and south edges, and the north margin takes up the difference (0.6 um).
 DIE_WIDTH       := 322.368
 DIE_HEIGHT      := 201.48
 CORE_ORIGIN     := 2.16
