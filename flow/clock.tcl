@@ -129,6 +129,13 @@ foreach pass {1 2} {
 detailed_placement
 save_stage 4_cts tree
 
+# SCAN CHAINS ALONG THE TREE
+# Chain neighbours on different leaves missed hold by the derates beyond their common point, and were
+# most of the 13,189 hold buffers (run r25). The chains are stitched again in the order of a walk of
+# the tree, so that neighbours share a leaf or a near branch.
+source flow/scan.tcl
+restitch_scan_chains $::env(SCAN_CHAINS) $out_dir/scan_chains.txt
+
 # The constraints are read again, since the registers' mean arrival has moved.
 read_mode func
 estimate_parasitics -placement
