@@ -224,8 +224,14 @@ synchronizers, so the tester drives the resets directly.
 Scan and clock gating
 ---------------------
 
-The flow inserts full scan after synthesis and stitches 16 chains, balanced to within one flop and
-ordered by location. The chains invert, because ASAP7's scan flop has only a QN output. The
+The flow inserts full scan after synthesis and stitches 16 chains, balanced to within one flop.
+Placement needs a chain, so the first stitching orders the flops by location. After the clock tree the
+chains are stitched again in the order of a depth-first walk of each tree, the core clock's first, so
+that chain neighbours share a clock leaf or hang on the same parent. Hold between neighbours on
+different leaves, where the derates beyond the common point outweigh a flop's clock-to-output, took
+most of the hold buffers otherwise. A chain's two ends then lie anywhere in the core, and the scan
+ports on the south edge reach them over wires of a few hundred microns, which the 10 ns shift period
+allows. The chains invert, because ASAP7's scan flop has only a QN output. The
 asynchronous flops of the three reset synchronizers are the only flops left out. ``scan_out`` is tied
 low in the RTL; after stitching, an AND2 with ``scan_en`` in front of each scan-out port buffer keeps
 it at 0 outside shift, as the interface note states.

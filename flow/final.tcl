@@ -13,9 +13,10 @@ write_verilog -include_pwr_gnd $out_dir/$design.pg.v
 
 # SCAN CHAINS
 # One header line a chain, then its flops from scan_in to scan_out. Each flop passes QN to the next SI,
-# so a chain of odd length inverts.
+# so a chain of odd length inverts. The order is the one stitched along the clock tree, not the
+# placement's.
 set chains {}
-set handle [open $build_dir/3_place/scan_chains.txt]
+set handle [open $build_dir/4_cts/scan_chains.txt]
 foreach line [split [read $handle] "\n"] {
   if {[regexp {^(\d+)\s+(\d+)\s+(\S+)$} $line -> chain position name]} {
     dict lappend chains $chain $name

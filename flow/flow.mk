@@ -87,7 +87,8 @@ $(PLACE_OUT): $(FLOW_BUILD)/3_place/inputs.sha256 $(GLOBAL_OUT)
 # CLOCK TREE
 CTS_OUT := $(FLOW_BUILD)/4_cts/$(DESIGN).odb
 $(FLOW_BUILD)/4_cts/inputs.sha256: $(PLACE_OUT) FORCE
-	$(call content_stamp,$(PLACE_OUT) flow/setup.tcl flow/session.tcl flow/clock.tcl flow/balance_leaves.tcl $(SDC_FILES),)
+	$(call content_stamp,$(PLACE_OUT) flow/setup.tcl flow/session.tcl flow/clock.tcl flow/balance_leaves.tcl flow/scan.tcl \
+	  $(SDC_FILES),$(SCAN_CHAINS))
 
 $(CTS_OUT): $(FLOW_BUILD)/4_cts/inputs.sha256 $(PLACE_OUT)
 	$(call run_stage,4_cts,$(OPENROAD_RUN) flow/clock.tcl)

@@ -38,7 +38,7 @@ model = ["models/fakeregfile_32x46.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in and stitched into 16 chains after placement"
+reason = "scan flops are swapped in and stitched into 16 chains after placement, then stitched again along the clock tree"
 
 # CROSSINGS
 # The register port runs in cfg_clk and the core in clk (plan, "Clocks, resets and modes"). The
