@@ -69,5 +69,8 @@ proc add_memory_hold_margin {{extra_ps 10}} {
     error "add_memory_hold_margin: no memory clock pin found"
   }
   set_clock_uncertainty -hold [expr {8 + $extra_ps}] $pins
+  # A pin's own uncertainty replaces the clock's for both checks, so without this line setup at the
+  # memories' inputs read 35 ps better than constrained while hold repair judged its buffers.
+  set_clock_uncertainty -setup 35 $pins
   puts "hold uncertainty [expr {8 + $extra_ps}] ps on [llength $pins] memory clock pins"
 }
