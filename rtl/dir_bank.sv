@@ -425,12 +425,25 @@ module dir_bank #(
   end
 
   // INVARIANTS
+  // Checks start at the first synchronized reset of this clock domain, because from a random start
+  // rst can be low for a few edges before the reset reaches the synchronizer's last flops. Synthesis
+  // must read an empty branch here and no flag, or Yosys orders its internal objects differently and
+  // maps another netlist. Sign-off accepts a guard only around assertions, so the flag is declared in
+  // the named branch.
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(launch_valid && walk_active));
-      assert (!launch_valid || (launch_addr[8:6] == 3'(BANK)));
-      assert (!lookup_valid || !(hit[0] && hit[1]));
-      assert ((insert_match & (insert_match - DEPTH'(1))) == '0);
+    if (!rst) begin : checks
+`ifndef SYNTHESIS
+      static logic reset_seen = 1'b0;
+
+      if (reset_seen) begin
+        assert (!(launch_valid && walk_active));
+        assert (!launch_valid || (launch_addr[8:6] == 3'(BANK)));
+        assert (!lookup_valid || !(hit[0] && hit[1]));
+        assert ((insert_match & (insert_match - DEPTH'(1))) == '0);
+      end
+    end else begin
+      checks.reset_seen <= 1'b1;
+`endif
     end
   end
 

@@ -708,19 +708,32 @@ module dir_collectors #(
   end
 
   // INVARIANTS
+  // Checks start at the first synchronized reset of this clock domain, because from a random start
+  // rst can be low for a few edges before the reset reaches the synchronizer's last flops. Synthesis
+  // must read an empty branch here and no flag, or Yosys orders its internal objects differently and
+  // maps another netlist. Sign-off accepts a guard only around assertions, so the flag is declared in
+  // the named branch.
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert ((grant & landed) == grant);
-      assert ((grant & busy) == grant);
-      assert (allocate_valid[0] || !allocate_valid[1]);
-      assert (2'(allocate_valid[0]) + 2'(allocate_valid[1]) <= allocation_limit);
-      assert (targets_write == addresses_write);
-      assert (!targets_write || (targets_write_id == addresses_write_id));
-      assert (!targets_write || (landing_acks != 7'd0));
-      assert (!targets_write || (|(landing & busy)));
-      assert (fallback_taken_count <= fallback_occupancy);
-      assert (!fallback_taken[1] || fallback_taken[0]);
-      assert (fallback_remaining + 2'(fallback_push) <= 2'd2);
+    if (!rst) begin : checks
+`ifndef SYNTHESIS
+      static logic reset_seen = 1'b0;
+
+      if (reset_seen) begin
+        assert ((grant & landed) == grant);
+        assert ((grant & busy) == grant);
+        assert (allocate_valid[0] || !allocate_valid[1]);
+        assert (2'(allocate_valid[0]) + 2'(allocate_valid[1]) <= allocation_limit);
+        assert (targets_write == addresses_write);
+        assert (!targets_write || (targets_write_id == addresses_write_id));
+        assert (!targets_write || (landing_acks != 7'd0));
+        assert (!targets_write || (|(landing & busy)));
+        assert (fallback_taken_count <= fallback_occupancy);
+        assert (!fallback_taken[1] || fallback_taken[0]);
+        assert (fallback_remaining + 2'(fallback_push) <= 2'd2);
+      end
+    end else begin
+      checks.reset_seen <= 1'b1;
+`endif
     end
   end
 

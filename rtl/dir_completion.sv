@@ -133,9 +133,22 @@ module dir_completion (
     assign handshake[p] = output_valid && cpl_ready[p];
 
     // Credits bound the queue
+    // Checks start at the first synchronized reset of this clock domain, because from a random start
+    // rst can be low for a few edges before the reset reaches the synchronizer's last flops. Synthesis
+    // must read an empty branch here and no flag, or Yosys orders its internal objects differently and
+    // maps another netlist. Sign-off accepts a guard only around assertions, so the flag is declared in
+    // the named branch.
     always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (4'(occupancy) + 4'(push_count) - 4'(pop) <= 4'(DEPTH));
+      if (!rst) begin : checks
+`ifndef SYNTHESIS
+        static logic reset_seen = 1'b0;
+
+        if (reset_seen) begin
+          assert (4'(occupancy) + 4'(push_count) - 4'(pop) <= 4'(DEPTH));
+        end
+      end else begin
+        checks.reset_seen <= 1'b1;
+`endif
       end
     end
   end

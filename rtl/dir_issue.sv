@@ -316,11 +316,24 @@ module dir_issue (
     assign head_entry[p] = entry[read_pointer];
 
     // Credits bound the queue, so a push never meets a full one.
+    // Checks start at the first synchronized reset of this clock domain, because from a random start
+    // rst can be low for a few edges before the reset reaches the synchronizer's last flops. Synthesis
+    // must read an empty branch here and no flag, or Yosys orders its internal objects differently and
+    // maps another netlist. Sign-off accepts a guard only around assertions, so the flag is declared in
+    // the named branch.
     always_ff @(posedge clk) begin
-      if (!rst) begin
-        assert (!push || (occupancy != 3'(DEPTH)) || queue_pop[p]);
-        assert (!queue_pop[p] || head_valid[p]);
-        assert (!source_valid[p] || captured_coarse_valid[p]);
+      if (!rst) begin : checks
+`ifndef SYNTHESIS
+        static logic reset_seen = 1'b0;
+
+        if (reset_seen) begin
+          assert (!push || (occupancy != 3'(DEPTH)) || queue_pop[p]);
+          assert (!queue_pop[p] || head_valid[p]);
+          assert (!source_valid[p] || captured_coarse_valid[p]);
+        end
+      end else begin
+        checks.reset_seen <= 1'b1;
+`endif
       end
     end
   end
@@ -594,10 +607,18 @@ module dir_issue (
 
   // INVARIANTS
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!lane_load[0] || lane_free[0]);
-      assert (!lane_load[1] || lane_free[1]);
-      assert (2'(lane_load[0]) + 2'(lane_load[1]) == picks);
+    if (!rst) begin : checks
+`ifndef SYNTHESIS
+      static logic reset_seen = 1'b0;
+
+      if (reset_seen) begin
+        assert (!lane_load[0] || lane_free[0]);
+        assert (!lane_load[1] || lane_free[1]);
+        assert (2'(lane_load[0]) + 2'(lane_load[1]) == picks);
+      end
+    end else begin
+      checks.reset_seen <= 1'b1;
+`endif
     end
   end
 

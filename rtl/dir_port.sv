@@ -372,13 +372,26 @@ module dir_port #(
   end
 
   // INVARIANTS
+  // Checks start at the first synchronized reset of this clock domain, because from a random start
+  // rst can be low for a few edges before the reset reaches the synchronizer's last flops. Synthesis
+  // must read an empty branch here and no flag, or Yosys orders its internal objects differently and
+  // maps another netlist. Sign-off accepts a guard only around assertions, so the flag is declared in
+  // the named branch.
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (!(coarse_train_valid && (coarse_train_port == 2'(PORT))) || coarse_train_ready);
-      assert (!(accept && queue_valid[write_pointer]));
-      assert (!consume || ((completion_credits != 4'd0) && (lane_credits != 3'd0)));
-      assert (completion_credits <= 4'(COMPLETION_CREDITS));
-      assert (lane_credits <= 3'(LANE_CREDITS));
+    if (!rst) begin : checks
+`ifndef SYNTHESIS
+      static logic reset_seen = 1'b0;
+
+      if (reset_seen) begin
+        assert (!(coarse_train_valid && (coarse_train_port == 2'(PORT))) || coarse_train_ready);
+        assert (!(accept && queue_valid[write_pointer]));
+        assert (!consume || ((completion_credits != 4'd0) && (lane_credits != 3'd0)));
+        assert (completion_credits <= 4'(COMPLETION_CREDITS));
+        assert (lane_credits <= 3'(LANE_CREDITS));
+      end
+    end else begin
+      checks.reset_seen <= 1'b1;
+`endif
     end
   end
 

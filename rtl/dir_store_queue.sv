@@ -82,10 +82,23 @@ module dir_store_queue #(
   end
 
   // INVARIANTS
+  // Checks start at the first synchronized reset of this clock domain, because from a random start
+  // rst can be low for a few edges before the reset reaches the synchronizer's last flops. Synthesis
+  // must read an empty branch here and no flag, or Yosys orders its internal objects differently and
+  // maps another netlist. Sign-off accepts a guard only around assertions, so the flag is declared in
+  // the named branch.
   always_ff @(posedge clk) begin
-    if (!rst) begin
-      assert (push_valid[0] || !push_valid[1]);
-      assert (push_count <= room);
+    if (!rst) begin : checks
+`ifndef SYNTHESIS
+      static logic reset_seen = 1'b0;
+
+      if (reset_seen) begin
+        assert (push_valid[0] || !push_valid[1]);
+        assert (push_count <= room);
+      end
+    end else begin
+      checks.reset_seen <= 1'b1;
+`endif
     end
   end
 
