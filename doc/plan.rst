@@ -10,9 +10,10 @@ reached. Correctness never rests on a prediction. A wrong prediction costs a bro
 The block is one flat level, ``saffron_dir``, on ASAP7 at 800 MHz, with about 50,000 standard cells and
 22 macros. What is seen at its pins, and every rule that verification needs, is in the Saffron-DIR
 interface note. This plan gives the structure behind it, the floorplan and clocking, and the budgets.
-RTL freeze is declared at commit 77db24d, the last commit that changed ``rtl/``. From then on an RTL
-change needs a reason from a report, a review finding or a failing test, named in its commit. The
-outline below is sized from the frozen netlist (see Floorplan).
+RTL freeze is declared at commit 77db24d. From then on an RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit. The only one so far gates the assertions
+(record r25-assertions) and leaves the synthesized netlist the same. The outline below is sized from
+the frozen netlist (see Floorplan).
 
 
 Units and data flow
@@ -430,6 +431,10 @@ figure                                 run                                      
 ``invalidations_per_cycle``            saturation run, invalidating requests only, 60-cycle trip   recorded
 ``dropped_updates_pct``                share of predictor write-backs dropped in the workload run  recorded
 =====================================  ==========================================================  =============
+
+The RTL's assertions are judged from the first synchronized reset of their own clock domain on, since
+from a random start ``rst`` can stay low for a few edges before the reset pin reaches the two further
+flops. All of them are in ``clk``. The flag that opens them is simulation only.
 
 Project scripts measure what ``signoff`` does not: the SLVT share (at most 28% of cells), reserved-track
 occupancy on M7 (none allowed), utilization, clock skew and insertion delay, a scan shift simulation

@@ -16,12 +16,13 @@ design review, integration notes). Runs and their records are in `runs/`.
 
 **SIGNOFF PASS** in run r23 (`make signoff` at commit b3500b6): `SIGNOFF PASS saffron_dir: 28 passed;
 not applicable: frozen, antenna, rebuilt, levels, faults, record`. RTL freeze is declared at commit
-77db24d, the last commit that changed `rtl/`. The frozen RTL was rebuilt from synthesis on its 53%
-outline with `make signoff` in run r19 (commit de96cbc), and from global route on in r21 (c0618a8),
-with the ECO stages run again in r22 (7beeca7) and r23. The flow covers placement, the clock tree,
-hold repair in both modes, routing with no DRC violation, the electrical ECO, threshold swaps in both
-modes, extraction, the GDS, the hand-off views, the sign-off command in both modes and the own
-checks.
+77db24d. Since then `rtl/` has changed only in the simulation-only gating of its assertions, which
+leaves the synthesized netlist the same file (record r25-assertions). The frozen RTL was rebuilt from
+synthesis on its 53% outline with `make signoff` in run r19 (commit de96cbc), and from global route on
+in r21 (c0618a8), with the ECO stages run again in r22 (7beeca7) and r23. The flow covers placement,
+the clock tree, hold repair in both modes, routing with no DRC violation, the electrical ECO,
+threshold swaps in both modes, extraction, the GDS, the hand-off views, the sign-off command in both
+modes and the own checks.
 
 Die area on the 53% outline: 322.368 x 203.04 um = 65,454 um2 (core 317.844 x 198.72 um; the frozen
 netlist starts at 52.99%).
@@ -63,9 +64,14 @@ hold margin at the memories' clock pins in the flow's repairs, register arrays m
 time, and the own clock check's skew taken as the spread of late arrivals (records r17 to r19).
 
 Weaknesses found along the way:
-- Two control mutants survive, in orders that the specification leaves free (run r02).
-- RTL assertions are judged from the first edge, so from a random start two of them can fire before
-  the reset has reached the further synchronizer flops.
+- Two control mutants survive, in orders that the specification leaves free (run r02, drawn again
+  in r23 and r25-assertions): the collectors' service arbiter restarting its round robin from
+  collector 0 after an idle cycle (104), and a bank's write buffer draining its lowest entry first
+  instead of in rotation (112).
+- RTL assertions were judged from the first edge, and from a random start 19 of the 30 fired before
+  the reset reached the synchronizer's last flops. They now wait for the first synchronized reset of
+  their clock domain (r25-assertions). The closed gate is reached only from a random start, which
+  sign-off's RTL bench does not use, so sign-off's branch coverage misses those eight branches.
 - About 13,700 hold buffers (12,721 after the tree, 410 in shift mode, 602 at global route): most
   hold misses after the tree are scan inputs between chain neighbours on different clock leaves, and
   the memories' inputs. Stitching the chains along the leaves would cut them; it is not done.
