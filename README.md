@@ -37,9 +37,15 @@ Open (the project's own rows in `signoff/pending`):
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24.
 
 Weaknesses found along the way:
-- Two control mutants survive, in orders that the specification leaves free (run r02).
-- RTL assertions are judged from the first edge, so from a random start two of them can fire before
-  the reset has reached the further synchronizer flops.
+- Two control mutants survive, in orders that the specification leaves free (run r02, drawn again
+  in r23 and r25-assertions): the collectors' service arbiter restarting its round robin from
+  collector 0 after an idle cycle (104), and a bank's write buffer draining its lowest entry first
+  instead of in rotation (112).
+- RTL assertions were judged from the first edge, and from a random start 19 of the 30 fired before
+  the reset reached the synchronizer's last flops. They now wait for the first synchronized reset of
+  their clock domain (r25-assertions). The closed gate is reached only from a random start, which
+  sign-off's RTL bench does not use, so sign-off's branch coverage misses those eight branches
+  (96.64% against 99.04%).
 - About 13,700 hold buffers (12,721 after the tree, 410 in shift mode, 602 at global route): most
   hold misses after the tree are scan inputs between chain neighbours on different clock leaves, and
   the memories' inputs. Stitching the chains along the leaves would cut them; it is not done.
