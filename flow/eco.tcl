@@ -1,14 +1,11 @@
 source flow/session.tcl
+source flow/eco_modes.tcl
 load_stage 5_route electrical
 set ::clock_tree_built 1
 read_mode func
 set out_dir [stage_dir 5_route]
 
-set block [ord::get_db_block]
-set start_masters {}
-foreach inst [$block getInsts] {
-  dict set start_masters [$inst getName] [[$inst getMaster] getName]
-}
+set start_masters [cell_masters]
 
 # GLOBAL ROUTER STATE
 # A cell swap tells the global router that the cell's nets changed, and in a session without its
@@ -48,24 +45,15 @@ report_tns -min
 
 # SWAP LIST
 # In this session a swap also drops the detailed wires of the cell's nets (the global router marks
-# them for rerouting), which left 122 nets open. The swaps are therefore written out here and made
-# in a session of their own by flow/eco_apply.tcl, on the routed database as it was.
-set handle [open $out_dir/eco_swaps.txt w]
-set count 0
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  set master [[$inst getMaster] getName]
-  if {[dict exists $start_masters $name] && [dict get $start_masters $name] ne $master} {
-    puts $handle "$name $master"
-    incr count
-  }
-}
-close $handle
+# them for rerouting), which left 122 nets open. The swaps are therefore written out here, judged in
+# shift mode by flow/eco_shift.tcl and made in a session of their own by flow/eco_apply.tcl, on the
+# routed database as it was.
+set count [write_swap_list $out_dir/eco_func_swaps.txt $start_masters]
 puts "ECO: $count cells to swap"
 
 # FUNCTIONAL SETUP SLACK AT EVERY CELL OUTPUT
-# The shift-mode hold swaps (flow/eco_shift.tcl) are chosen in a session that reads only the shift
-# constraints, and take a cell only where its output keeps setup slack in this mode.
+# The shift-mode hold swaps (flow/eco_shift.tcl) are chosen in shift mode, and take a cell only where
+# its output keeps setup slack in this mode. That session times this mode again only after them.
 set handle [open $out_dir/eco_func_slack.txt w]
 foreach pin [get_pins -hierarchical * -filter "direction==output"] {
   puts $handle "[get_full_name $pin] [get_property $pin slack_max]"

@@ -129,7 +129,7 @@ $(ELECTRICAL_OUT): $(FLOW_BUILD)/5_route/electrical.sha256 $(ROUTE_OUT)
 ECO_OUT := $(FLOW_BUILD)/5_route/eco.odb
 $(FLOW_BUILD)/5_route/eco.sha256: $(ELECTRICAL_OUT) FORCE
 	$(call content_stamp,$(ELECTRICAL_OUT) flow/setup.tcl flow/session.tcl flow/checks.tcl flow/eco.tcl flow/eco_shift.tcl \
-	  flow/hold_swaps.tcl flow/eco_apply.tcl $(SDC_FILES),)
+	  flow/eco_modes.tcl flow/hold_swaps.tcl flow/eco_apply.tcl $(SDC_FILES),)
 
 $(ECO_OUT): $(FLOW_BUILD)/5_route/eco.sha256 $(ELECTRICAL_OUT)
 	$(call run_stage,5_5_eco,$(OPENROAD_RUN) flow/eco.tcl)
