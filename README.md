@@ -56,6 +56,12 @@ Changes made since r19, each with what it gained:
   in its own reading, and sign-off's shift hold passed at every corner in r22. A swap there needs
   40 ps of functional setup slack: in r22 a scan flop made RVT cost its functional path 28.6 ps,
   and setup missed by 0.39 ps. With that floor, r23 passed.
+- After the shift-mode swaps, the ECO times both modes again on the same SPEF (`flow/eco_modes.tcl`).
+  A swap on a failing path, or on a net that the path drives, is tried at the flavour between and
+  at its base master, and stays undone where the endpoint's slack rises. This repeats, func then
+  shift, until a round changes nothing, and the log ends with `ECO final MODE CHECK CORNER` lines.
+  A swap still harmful after four rounds, or a mode that cannot be timed, stops the stage. This has
+  been tested on the clock-tree database with placement parasitics, not yet on a routed one.
 
 Changes made for r19: a denser grid (M8 every 5.4 um, M7 every 42 tracks, M5 over the register
 files; IR 3.1% to 1.42%), hold repair in shift mode after the tree with `scan_en` free, 10 ps more
@@ -70,9 +76,14 @@ Weaknesses found along the way:
   hold misses after the tree are scan inputs between chain neighbours on different clock leaves, and
   the memories' inputs. Stitching the chains along the leaves would cut them; it is not done.
 - Hold margins are thin: shift mode +0.08 ps at FF and +1.46 ps at SS (r23). Both ECO passes take
-  endpoints within a few ps, but neither re-reads the other mode after its swaps.
-- The shift-mode ECO cannot time the functional mode after a swap. It trusts the functional slack
-  written before the swaps, with a 40 ps floor measured on one flop (r22, r23).
+  endpoints within a few ps.
+- The shift-mode hold swaps are still chosen on the functional slack written before them (40 ps
+  floor). The check of both modes afterwards undoes a harmful one, but repairs nothing, so an undone
+  swap can leave the miss that it was made for. Such misses are listed as `ECO unmet` lines.
+- OpenSTA here keeps one set of constraints for both corners, so the ECO switches modes by clearing
+  the timing data (`sta::clear_sta`) and reading the constraints and the SPEF again. The sign-off
+  helper that the constraints source keeps its own record of reference-pin input delays, which the
+  switch empties.
 - Any cell that the electrical ECO changes costs a full detailed route (about 50 minutes at 12
   threads): routing around the existing wires did not fit in this machine's memory.
 - In this OpenROAD, timing in shift mode with `scan_en` held at 1 leaves 17,900 of 19,709 flops
