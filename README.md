@@ -50,9 +50,15 @@ Weaknesses found along the way:
   hold misses after the tree are scan inputs between chain neighbours on different clock leaves, and
   the memories' inputs. Stitching the chains along the leaves would cut them; it is not done.
 - Hold margins are thin: shift mode +0.08 ps at FF and +1.46 ps at SS (r23). Both ECO passes take
-  endpoints within a few ps, but neither re-reads the other mode after its swaps.
-- The shift-mode ECO cannot time the functional mode after a swap. It trusts the functional slack
-  written before the swaps, with a 40 ps floor measured on one flop (r22, r23).
+  endpoints within a few ps.
+- The shift-mode hold swaps are still chosen on the functional slack written before them (40 ps
+  floor). The check of both modes afterwards (`flow/eco_modes.tcl`) undoes a harmful one, but repairs
+  nothing, so an undone swap can leave the miss that it was made for. Such misses are listed as
+  `ECO unmet` lines.
+- OpenSTA here keeps one set of constraints for both corners, so the ECO switches modes by clearing
+  the timing data (`sta::clear_sta`) and reading the constraints and the SPEF again. The sign-off
+  helper that the constraints source keeps its own record of reference-pin input delays, which the
+  switch empties.
 - Any cell that the electrical ECO changes costs a full detailed route (about 50 minutes at 12
   threads): routing around the existing wires did not fit in this machine's memory.
 - In this OpenROAD, timing in shift mode with `scan_en` held at 1 leaves 17,900 of 19,709 flops
