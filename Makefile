@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/saffron_dir.toml
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: all test bench lint model signoff ci clean
+.PHONY: all test bench lint model signoff ci clean occupancy
 
 all: final views
 
@@ -20,6 +20,29 @@ lint:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Collector occupancy by phase, from a monitor bound into the design, on the saturation run and on
+# the directed occupancy run, whose window holds every collection
+OCCUPANCY_BUILD ?= build/occupancy
+OCCUPANCY_JOBS ?= 4
+OCCUPANCY_FILES = $(shell cat rtl/files.f) models/*.v tb/cells/*.sv tb/saffron_dir_tb.sv tb/collector_occupancy.sv
+OCCUPANCY_RUNS ?= saturation occupancy
+OCCUPANCY_ARGS_occupancy ?= +occupancy_skip=0 +occupancy_window=0
+
+occupancy:
+	@mkdir -p $(OCCUPANCY_BUILD)
+	verilator --binary --timing --timescale 1ns/1ps --assert -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+	  --x-initial unique --x-assign unique --output-groups $(OCCUPANCY_JOBS) --output-split-cfuncs 1000 \
+	  -j $(OCCUPANCY_JOBS) -MAKEFLAGS "OPT_FAST=-O0 OPT_GLOBAL=-O0" --top-module saffron_dir_tb \
+	  --Mdir $(OCCUPANCY_BUILD)/obj -o bench $(OCCUPANCY_FILES) > $(OCCUPANCY_BUILD)/build.log 2>&1 \
+	  || { tail -n 20 $(OCCUPANCY_BUILD)/build.log; echo "OCCUPANCY FAIL: the bench did not build"; exit 1; }
+	@failed=""; \
+	$(foreach run,$(OCCUPANCY_RUNS),echo "=== $(run)"; log=$(OCCUPANCY_BUILD)/$(run).log; \
+	  $(OCCUPANCY_BUILD)/obj/bench +verilator+seed+1 +test=$(run) +period_ns=1.25 $(OCCUPANCY_ARGS_$(run)) > $$log 2>&1; \
+	  grep -e '^OCCUPANCY' -e '^FIGURE' -e '^BENCH' -e 'Assertion' $$log; \
+	  grep -q '^BENCH PASS' $$log && grep -q '^OCCUPANCY PASS' $$log || failed="$$failed $(run)";) \
+	if [ -n "$$failed" ]; then echo "OCCUPANCY RUNS FAIL:$$failed"; exit 1; fi; \
+	echo "OCCUPANCY RUNS PASS: $(OCCUPANCY_RUNS)"
 
 test:
 	bash .ci/run

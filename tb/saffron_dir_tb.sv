@@ -532,6 +532,7 @@ module saffron_dir_tb;
     logic lane;
     int accept_edge;
     int first_edge;
+    int final_ack_edge;
     int complete_edge;
   } result_t;
 
@@ -1133,6 +1134,7 @@ module saffron_dir_tb;
     s = entry.slot;
     if (!slots[s].used || slots[s].serial != entry.serial || slots[s].state != WAIT_ACKS) return;
     slots[s].delivered_acks++;
+    if (record_results && results.exists(entry.serial)) results[entry.serial].final_ack_edge = edge_index;
     if (entry.sharer) begin
       slots[s].sharer_acks++;
       slots[s].observed[entry.agent] = 1'b1;
@@ -2465,6 +2467,59 @@ module saffron_dir_tb;
     check_counters(1'b1, "directed");
   endtask
 
+  // COLLECTOR OCCUPANCY
+  // One collection alone, then one request more than there are collectors. Every line has one
+  // holder that a NOTE has taught the exact predictor, so each first round takes a single ack.
+  task automatic test_occupancy();
+    logic [45:0] address [33];
+    int serials [33];
+    int alone;
+    int late;
+    int earlier;
+    int requests;
+    round_trip = 60;
+    requests = collectors_count + 1;
+    check_begin("occupancy");
+    for (int k = 0; k <= requests; k++) begin
+      address[k] = directed_line(k % 8, 200 + k, 16, k % 4);
+      note_and_settle(k % 4, address[k], 20 + k);
+    end
+
+    alone = requests;
+    serials[alone] = send(0, INV, address[alone], 50);
+    wait_result(serials[alone]);
+    settle();
+
+    for (int k = 0; k < requests; k++) serials[k] = send(k % 4, INV, address[k], 50);
+    wait_idle();
+
+    // the request that waited for a collector, and the one whose collector it took
+    late = 0;
+    for (int k = 1; k < requests; k++) begin
+      if (results[serials[k]].first_edge > results[serials[late]].first_edge) late = k;
+    end
+    earlier = -1;
+    for (int k = 0; k < requests; k++) begin
+      if (k != late && results[serials[k]].collector == results[serials[late]].collector) earlier = k;
+    end
+    if (results[serials[late]].first_edge - results[serials[late]].accept_edge <= 8) begin
+      fail($sformatf("occupancy: the last request went out %0d cycles after it was accepted, so it did not wait for a collector",
+                     results[serials[late]].first_edge - results[serials[late]].accept_edge));
+    end else if (earlier < 0) begin
+      fail($sformatf("occupancy: collector %0d of the last request served no earlier one", results[serials[late]].collector));
+    end else begin
+      $display("FIGURE collector_ack_to_completion_cycles %0d",
+               results[serials[alone]].complete_edge - results[serials[alone]].final_ack_edge);
+      $display("FIGURE collector_ack_to_next_multicast_cycles %0d",
+               results[serials[late]].first_edge - results[serials[earlier]].final_ack_edge);
+      $display("FIGURE collector_multicast_to_next_multicast_cycles %0d",
+               results[serials[late]].first_edge - results[serials[earlier]].first_edge);
+    end
+    for (int k = 0; k <= requests; k++) expect_status(serials[k], 2'b00, $sformatf("occupancy request %0d", k));
+    check_end();
+    check_counters(1'b0, "occupancy");
+  endtask
+
   // PREDICTOR MODEL RUN
   task automatic test_predict(int steps);
     logic [45:0] address;
@@ -3132,6 +3187,7 @@ module saffron_dir_tb;
       "peak": test_peak();
       "workload": test_workload();
       "saturation": test_saturation();
+      "occupancy": test_occupancy();
       "directed": test_directed();
       "predict": test_predict(steps);
       "registers": test_registers();

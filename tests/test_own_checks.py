@@ -145,6 +145,17 @@ def test_clock_tree_corner_without_liberty_fails():
     assert status == 1 and verdict == "CLOCK TREE FAIL: corner XX: cannot check: no Liberty for corner XX"
 
 
+# COLLECTOR OCCUPANCY
+# One build, two runs: the directed occupancy run is measured in full, and the peak run, which has
+# no invalidating request, leaves the monitor without a window.
+def test_occupancy_monitor(tmp_path):
+    status, verdict, output = run_check(["make", "--no-print-directory", "occupancy", "OCCUPANCY_BUILD=" + str(tmp_path),
+                                         "OCCUPANCY_RUNS=occupancy peak", "OCCUPANCY_JOBS=2"], timeout=900)
+    assert status != 0 and verdict == "OCCUPANCY RUNS FAIL: peak"
+    assert "OCCUPANCY PASS: every held cycle of 18 collectors attributed" in output
+    assert "OCCUPANCY FAIL: the window of 3000 cycles after 1500 was not reached" in output
+
+
 # CHECKS THAT CANNOT RUN
 @pytest.mark.parametrize("script, arguments, prefix", [
     ("check_slvt.py", ["missing.v"], "SLVT FAIL"),
