@@ -164,6 +164,44 @@ needed: 0.24 at 16, 0.36 at 24, 0.48 at 32. The specification's 0.4 a cycle at 2
 A request that needs a fallback holds its collector for a second round trip. The saturation run measures
 the carry rate of the chosen count, and the README records it.
 
+In run r24 (collector occupancy, RTL simulation) a monitor bound into the design (``make occupancy``)
+followed every collector of the saturation run from allocation to release and gave each held cycle to
+a phase. The 619 collectors released in the run's 3,000-cycle window compare with the derivation as
+follows (mean cycles per collector, rounded):
+
+======================================================  ==========  =====
+phase                                                   derivation  r24
+======================================================  ==========  =====
+allocation to multicast handshake                       2           2.00
+multicast to first ack at the ack ports                 60          62.60
+first to last ack                                       0           0.03
+ack register, decode and count                          3           2.00
+count to store-read grant (demand register, grant)      1           2.00
+waiting for the store-read service                      0           0.65
+store read to release (action stage)                    0           1.00
+fallback rounds (7.3% of collectors, 85.7 cycles each)  0           6.23
+held, allocation to release                             66          76.50
+free, release to the next allocation                    0           1.00
+======================================================  ==========  =====
+
+The phases add up to the held time of each collector, and the rates agree with the count: 0.2063
+releases a cycle times 76.50 cycles gives 15.79 collectors, the measured mean of busy ones, and with
+the free cycle added it gives 15.99 of 16. A collector that meets no contention is held 67 cycles and
+given out again after 68, against the 66 derived. The derivation counted the edge that registers the
+last ack both in the round trip and in the ack pipeline. It also left out the demand register ahead of
+the service arbiter, the action stage before the release and the free cycle before the next
+allocation.
+
+Most of the difference is the fallbacks, and all 45 of them followed a dropped bank training. The
+collectors finish in bursts of one a cycle, a bank's training entry takes one training every two
+cycles, and 97 of 619 bank trainings were dropped. The exact predictor then keeps the line's old
+sharer, the next request on the line targets it, and the count falls short. Each fallback's 63 acks
+hold all four ack ports for 16 cycles, which is where the 2.6 cycles above 60 in the mesh trip come
+from. The completion queues and the trainings cost a collector nothing, because it is released when
+its completion is written and it sends its trainings in that cycle. Run r24's record judges each phase
+and gives two prototyped changes, which together carry 0.238 a cycle: holding a finish while its
+bank's training entry cannot take the training, and releasing a collector at its store-read grant.
+
 
 Throughput
 ----------

@@ -22,3 +22,4 @@ r20,6e3aa6f,electrical ECO (failed),,,,,,,"four attempts on r19 routed db: RSZ-0
 r21,c0618a8,make signoff (from global route),5.4,0,-2.1,0,0,35928,"SIGNOFF FAIL: 26 pass; electrical passes every item (worst slew 0.294 ns) and fails on its stale pending row; slack: shift hold -2.1 ps at SS on one scan input (register tree against core tree); IR 1.42%; 96.19 mW; own clk skew 64.8 ps"
 r22,7beeca7,make signoff (from ECO),-0.4,-0.4,0.1,0,0,35928,"SIGNOFF FAIL: 27 pass; slack only: functional setup -0.39 ps at SS on one path whose launching scan flop the shift-mode ECO made RVT; hold passes in both modes (shift FF +0.08 ps); electrical passes; IR 1.42%; 96.19 mW; own checks stopped after SLVT and reserved tracks"
 r23,b3500b6,make signoff (from ECO),5.4,0,0.1,0,0,35928,"SIGNOFF PASS: 28 pass; shift hold +0.08 ps at FF, +1.46 ps at SS; setup +5.4 ps; electrical worst slew 0.294 ns; IR 1.42%; 96.19 mW; own checks: all pass but clk skew 64.8 ps"
+r24,59f295b,RTL simulation (collector occupancy),,,,,,,"saturation run with the occupancy monitor: 76.50 cycles held and 1.00 free a collector, 0.2063 releases a cycle (15.79 busy); 7.3% fallbacks, all after a dropped bank training (97 of 619); prototypes outside the frozen RTL: release at grant 0.211, training room 0.235, both 0.238"
