@@ -1,4 +1,5 @@
 import os
+import shutil
 import subprocess
 import sys
 
@@ -143,6 +144,44 @@ def test_clock_tree_sinks_without_rising_edge_fail():
 def test_clock_tree_corner_without_liberty_fails():
     status, verdict, _ = clock_tree("clk=200:400", CORNERS="SS XX")
     assert status == 1 and verdict == "CLOCK TREE FAIL: corner XX: cannot check: no Liberty for corner XX"
+
+
+# ECO ACROSS MODES
+# The case reads constraints/own_eco_modes.MODE.sdc from its working folder, as the flow reads its own.
+def eco_modes(tmp_path, variant):
+    (tmp_path / "constraints").mkdir()
+    for mode in ("func", "shift"):
+        shutil.copy(case(f"own_eco_modes.{mode}.sdc"), tmp_path / "constraints")
+    result = subprocess.run(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "1",
+                             os.path.join(ROOT, "tests", "eco_modes_case.tcl")],
+                            cwd=tmp_path, capture_output=True, text=True, timeout=600,
+                            env=dict(os.environ, REPO=ROOT, ECO_CASE=variant))
+    return result.returncode, result.stdout + result.stderr
+
+
+def test_eco_modes_undo_harmful_swaps(tmp_path):
+    status, output = eco_modes(tmp_path, "normal")
+    assert status == 0, output
+    assert "ECO undone in func setup: u_launch SDFHx1_ASAP7_75t_R to SDFHx1_ASAP7_75t_L" in output
+    assert "ECO replaced in shift hold: u_hold BUFx2_ASAP7_75t_SL to BUFx2_ASAP7_75t_L" in output
+    assert "ECO undone in shift hold: u_hold BUFx2_ASAP7_75t_L to BUFx2_ASAP7_75t_R" in output
+    assert "ECO case masters: SDFHx1_ASAP7_75t_L BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_SL" in output
+    final = [line.split() for line in output.splitlines() if line.startswith("ECO final ")]
+    assert sorted((fields[2], fields[3], fields[4]) for fields in final) == sorted(
+        (mode, check, corner) for mode in ("func", "shift") for check in ("setup", "hold")
+        for corner in ("slow", "fast"))
+    assert all(float(fields[5]) >= 0 for fields in final)
+
+
+def test_eco_modes_harm_left_after_last_round_fails(tmp_path):
+    status, output = eco_modes(tmp_path, "one_round")
+    assert status != 0 and "ECO: swaps still harm a mode after 1 rounds" in output
+    assert "ECO final" not in output
+
+
+def test_eco_modes_without_parasitics_fails(tmp_path):
+    status, output = eco_modes(tmp_path, "missing_spef")
+    assert status != 0 and "cannot read file missing.spef" in output
 
 
 # CHECKS THAT CANNOT RUN
