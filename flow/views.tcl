@@ -17,7 +17,7 @@ write_timing_model -scene $view_corner -library_name ${design}_$view_corner -cel
 # NETLIST, PARASITICS AND CONSTRAINTS
 if {$view_corner eq "slow"} {
   write_verilog $out_dir/$design.v
-  foreach file [list 6_final/$design.spef 6_final/$design.gds] {
+  foreach file [list 6_final/$design.spef 6_final/$design.gds 6_final/scan_chains.txt] {
     file copy -force $build_dir/$file $out_dir/[file tail $file]
   }
   foreach mode {func shift common} {

@@ -69,7 +69,6 @@ Weaknesses found along the way:
 - The hand-off SDC files source the common file by its repository path and the sign-off command's
   `sdc.tcl`, so they are read from the repository's root on a machine with that command.
 - Only shift is a timed test mode. A capture cycle under `scan_clk` is not constrained.
-- The scan chain file stays in `build/saffron_dir/6_final/` and is not copied among the views.
 
 ## Targets against measured results
 
