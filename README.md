@@ -19,10 +19,14 @@ integration notes. Runs, their records and the history of changes are in `runs/`
 `SIGNOFF PASS saffron_dir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
 record`. The figures below come from that run unless another is named.
 
-Since r23 the die is 201.48 um high instead of 203.04 um (exactly 1.6:1, core unchanged), the pins
-are placed from the team's pin-order file, and the LEF abstract leaves the reserved M7 tracks open
-(commits a23e3d8 and later). Run r26, a clean `make signoff`, is the first to take them through
-layout.
+Run r26, a clean `make signoff` from a fresh clone at commit e3e8ef5, is under way (record
+`runs/r26-signoff.rst`). It is the first run with the 1.6:1 die (322.368 x 201.48 um, 64,951 um2,
+core unchanged), the pins placed from the team's pin-order file, the LEF abstract with the reserved
+M7 tracks open, the clock leaves balanced to their 97th percentile with the late drivers made
+larger (run r25), the scan chains stitched along the clock tree, and the ECO that times both modes
+after its swaps. Through the ECO, r26 has 0 overflow at global route, 0 violations after detailed
+routing and after the electrical ECO's reroute, and 8,436 hold buffers (7,899 after the tree, 232 in
+shift mode, 305 at global route) against r19's 13,733.
 
 Closed in r23: setup and hold in both modes at every corner, removal in shift mode, electrical, static
 IR drop, clock slew, the RTL comparison, routing with every third M7 track kept free, DRC, LVS as far as
@@ -30,11 +34,19 @@ the kit allows, equivalence, crossings, structure, the bench on RTL and on the f
 and mutants, the grid, power, placement and macros. Both protocol models pass (run r25-model).
 
 Open (the project's own rows in `signoff/pending`):
-- Own clock check: `clk` skew is 64.8 ps at SS against the project's 60 ps (FF 37.6 ps), in r23 as
-  in r19. 98% of the 19,632 flop and memory clock pins arrive within 293 to 327 ps. The earliest
-  are counters of the register block (278 ps), and the latest are bank-result and scheduler flops
-  (343 ps). The core leaves are balanced only up to their 75th percentile.
-- 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24.
+- Own clock check: `clk` skew is 64.8 ps at SS against the project's 60 ps in r23. The late leaves
+  sat behind clock-gate clones driving 9 to 13 flops and below tree nets loaded with clones' clock
+  pins (up to 90 ps of slew), and the early ones within half a balancing stage of a target at the
+  75th percentile (run r25). r26 carries the fix; its own check decides the row.
+- 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24. A collector
+  is held 76.50 cycles against the 66 derived, 6.23 of them in fallbacks that all follow a dropped
+  bank training (run r24). Two changes measured outside the frozen RTL lift it to 0.238; they alter
+  the interface note's collection rules and are not taken into this release.
+- Hold buffers: 8,436 in r26 against 13,733, not the half aimed at. The memories' inputs are the rest:
+  with their 50 ps library hold and the derates beyond the common point, 1,640 of 2,238 inputs need
+  repair. Clocking the memories 40 ps earlier at FF would clear them within their setup slack, but
+  the project's clock check counts the memory clock pins in the 60 ps skew of `clk`, so that needs a
+  per-sink target in the plan first (run r25).
 
 Weaknesses found along the way:
 - Two control mutants survive, in orders that the specification leaves free (run r02, drawn again
@@ -46,9 +58,6 @@ Weaknesses found along the way:
   their clock domain (r25-assertions). The closed gate is reached only from a random start, which
   sign-off's RTL bench does not use, so sign-off's branch coverage misses those eight branches
   (96.64% against 99.04%).
-- About 13,700 hold buffers (12,721 after the tree, 410 in shift mode, 602 at global route): most
-  hold misses after the tree are scan inputs between chain neighbours on different clock leaves, and
-  the memories' inputs. Stitching the chains along the leaves would cut them; it is not done.
 - Hold margins are thin: shift mode +0.08 ps at FF and +1.46 ps at SS (r23). Both ECO passes take
   endpoints within a few ps.
 - The shift-mode hold swaps are still chosen on the functional slack written before them (40 ps
@@ -60,7 +69,12 @@ Weaknesses found along the way:
   helper that the constraints source keeps its own record of reference-pin input delays, which the
   switch empties.
 - Any cell that the electrical ECO changes costs a full detailed route (about 50 minutes at 12
-  threads): routing around the existing wires did not fit in this machine's memory.
+  threads): routing around the existing wires did not fit in this machine's memory. A 20% slew
+  margin at global route still left 4 nets over the ECO's 5% on the extracted wires in r26.
+- The chains now end wherever the tree walk cuts them, so the scan port wires grew from 3,587 to
+  6,297 um (run r25); global route buffers them.
+- The kit's `asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz` is the 2025 release under the older
+  name, so at FF the SIMPLE RVT cells come from the release that the flow means to leave out.
 - In this OpenROAD, timing in shift mode with `scan_en` held at 1 leaves 17,900 of 19,709 flops
   without a rising clock (the kit's clock gates). The flow and the own check free `scan_en` there;
   sign-off times those flops itself.
