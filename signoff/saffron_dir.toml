@@ -122,3 +122,16 @@ output_ns = [0.0, 4.0]
 name = ["rst_n", "cfg_rst_n"]
 modes = ["shift"]
 input_ns = [1.0, 4.0]
+
+# Hand-off views committed at release, written by the views stage (flow/views.tcl)
+[[rebuilt]]
+committed = "views/saffron_dir.lef"
+built = "build/saffron_dir/views/saffron_dir.lef"
+
+[[rebuilt]]
+committed = "views/saffron_dir_*.lib"
+built = "build/saffron_dir/views/saffron_dir_*.lib"
+
+[[rebuilt]]
+committed = "views/saffron_dir.pin*.csv"
+built = "build/saffron_dir/views/saffron_dir.pin*.csv"

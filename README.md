@@ -7,7 +7,7 @@ that set over two multicast lanes, counts the acks that say "was a sharer", and 
 agents it did not target when the count falls short. A wrong prediction costs a broadcast, never a
 wrong result. The block is one flat level, `saffron_dir`, with 22 SRAM macros.
 
-![Placed units of run r26: port slices and coarse tables west, the eight bank pairs with vectors north and tags south, collectors and issue unit in the north band](runs/r26-units.png)
+![Routed design of run r26 by unit (flow/picture_units.py, no wires): port slices and coarse tables west, the eight bank pairs with vectors north and tags south, collectors and issue unit in the north band](runs/r26-units.png)
 
 The specification is in `doc/`: the plan with floorplan and clocking, the interface of ports and
 registers, the floorplan note with the measured figures of the layout, the design review and the
