@@ -248,12 +248,16 @@ proc speed_up_late_leaves {root_inst root_pin percentile {passes 3}} {
 
 # FINE STEPS ON THE BALANCING STAGES
 # A balancing stage is alone on its input net, so its size moves its own leaf only. Each stage takes
-# the size that brings its leaf nearest the target, within the slew limit.
+# the size that brings its leaf nearest the target, within the slew limit. A stage smaller than BUFx8
+# is kept to leaves within 10 um (width plus height): a BUFx4 on three flops 23 um apart read under
+# 50 ps of slew on the estimate and 67.3 ps at TT after routing, over sign-off's 60 (run r26).
 set balance_stage_sizes {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
   BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set balance_small_stages {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set balance_small_span 10.0
 
 proc tune_balance_stages {root_inst root_pin target} {
-  global balance_stage_sizes balance_slew_limit
+  global balance_stage_sizes balance_slew_limit balance_small_stages balance_small_span
   set block [ord::get_db_block]
   set leaves [clock_leaf_nets [[[$block findInst $root_inst] findITerm $root_pin] getNet]]
   set resized 0
@@ -264,9 +268,14 @@ proc tune_balance_stages {root_inst root_pin target} {
       continue
     }
     set start [[$driver getMaster] getName]
+    set box [[$block findNet $net_name] getTermBBox]
+    set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([$block getDbUnitsPerMicron])}]
     set best $start
     set best_error [expr {abs([leaf_arrival $sinks] - $target)}]
     foreach size $balance_stage_sizes {
+      if {$span > $balance_small_span && $size in $balance_small_stages} {
+        continue
+      }
       $driver swapMaster [[ord::get_db] findMaster $size]
       set error [expr {abs([leaf_arrival $sinks] - $target)}]
       if {$error < $best_error - 0.5 && [leaf_slew $sinks] <= $balance_slew_limit} {
