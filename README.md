@@ -15,38 +15,36 @@ integration notes. Runs, their records and the history of changes are in `runs/`
 
 ## Status
 
-**SIGNOFF PASS** in run r23 (`make signoff` at commit b3500b6, RTL frozen at 77db24d):
-`SIGNOFF PASS saffron_dir: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults,
-record`. The figures below come from that run unless another is named.
+**Not signed off.** Run r26, a clean `make signoff` from a fresh clone at commit e3e8ef5 with an empty
+`build/`, gave `SIGNOFF FAIL saffron_dir (not signed off): 27 passed; failed: clocks`. One clock pin
+of 19,673 has 67.3 ps of slew at TT against sign-off's 60 ps (a BUFx4 balancing stage on three flops
+23 um apart). Every own check passed (`OWN CHECKS PASS`), the functional clock tree included. The
+last signed-off run is r23 (commit b3500b6, on the earlier 1.59:1 die). Release 1.0 is the head of
+main with the views of r26 under `views/`. `signoff run --release` was not run, and it cannot pass
+while rows stand in `signoff/pending`.
 
-Run r26, a clean `make signoff` from a fresh clone at commit e3e8ef5, is under way (record
-`runs/r26-signoff.rst`). It is the first run with the 1.6:1 die (322.368 x 201.48 um, 64,951 um2,
-core unchanged), the pins placed from the team's pin-order file, the LEF abstract with the reserved
-M7 tracks open, the clock leaves balanced to their 97th percentile with the late drivers made
-larger (run r25), the scan chains stitched along the clock tree, and the ECO that times both modes
-after its swaps. Through the ECO, r26 has 0 overflow at global route, 0 violations after detailed
-routing and after the electrical ECO's reroute, and 8,436 hold buffers (7,899 after the tree, 232 in
-shift mode, 305 at global route) against r19's 13,733.
+Closed in r26: setup and hold in both modes at every corner, removal, electrical, static IR drop, the
+RTL comparison, routing with every third M7 track kept free, DRC, LVS as far as the kit allows,
+equivalence, crossings, structure, the bench on RTL and on the final netlist, coverage and mutants,
+the grid, power, placement and macros, and the own checks (clock trees with `clk` skew 49.25 ps at SS,
+SLVT share, reserved tracks, the LEF abstract, the scan shift through all 16 chains, the four-state
+reset simulation). Both protocol models pass (run r25-model).
 
-Closed in r23: setup and hold in both modes at every corner, removal in shift mode, electrical, static
-IR drop, clock slew, the RTL comparison, routing with every third M7 track kept free, DRC, LVS as far as
-the kit allows, equivalence, crossings, structure, the bench on RTL and on the final netlist, coverage
-and mutants, the grid, power, placement and macros. Both protocol models pass (run r25-model).
-
-Open (the project's own rows in `signoff/pending`):
-- Own clock check: `clk` skew is 64.8 ps at SS against the project's 60 ps in r23. The late leaves
-  sat behind clock-gate clones driving 9 to 13 flops and below tree nets loaded with clones' clock
-  pins (up to 90 ps of slew), and the early ones within half a balancing stage of a target at the
-  75th percentile (run r25). r26 carries the fix; its own check decides the row.
+Open (rows in `signoff/pending`):
+- Clock slew on one pin in r26 (above). The stage sizing now keeps stages smaller than BUFx8 to
+  leaves within 10 um; that change has not been through layout.
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24. A collector
   is held 76.50 cycles against the 66 derived, 6.23 of them in fallbacks that all follow a dropped
-  bank training (run r24). Two changes measured outside the frozen RTL lift it to 0.238; they alter
+  bank training (run r24). Two changes measured outside the frozen RTL lift it to 0.238. They alter
   the interface note's collection rules and are not taken into this release.
-- Hold buffers: 8,436 in r26 against 13,733, not the half aimed at. The memories' inputs are the rest:
-  with their 50 ps library hold and the derates beyond the common point, 1,640 of 2,238 inputs need
-  repair. Clocking the memories 40 ps earlier at FF would clear them within their setup slack, but
-  the project's clock check counts the memory clock pins in the 60 ps skew of `clk`, so that needs a
-  per-sink target in the plan first (run r25).
+
+Open without a row:
+- Hold buffers: 8,436 in r26 (7,899 after the tree, 232 in shift mode, 305 at global route) against
+  13,733, not the half aimed at. The memories' inputs are most of the rest: with their 50 ps library
+  hold and the derates beyond the common point, 1,640 of 2,238 inputs need repair. Clocking the
+  memories 40 ps earlier at FF would clear them within their setup slack, but the project's clock
+  check counts the memory clock pins in the 60 ps skew of `clk`, so that needs a per-sink target in
+  the plan first (run r25).
 
 Weaknesses found along the way:
 - Two control mutants survive, in orders that the specification leaves free (run r02, drawn again
@@ -86,33 +84,34 @@ Weaknesses found along the way:
 
 ## Targets against measured results
 
-Figures from run r23 (`make signoff` at commit b3500b6, RTL of 77db24d) unless another run is named.
+Figures from run r26 (clean `make signoff` at commit e3e8ef5, record `runs/r26-signoff.rst`) unless
+another run is named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +5.4 ps worst over both modes and every corner (bank 2, lookup_addr[13] to merge_valid); -40.2 ps before the 57 functional threshold swaps | r23 | closed |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +1.46 ps (SS), +0.61 ps (TT), +0.08 ps (FF); functional +19.8 ps (SS), +7.1 ps (FF); removal in shift mode +913 ps | r23 | closed |
-| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r23 | closed |
-| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 20.6 ps at most | r23 | closed |
-| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops; the shift simulation passes through every chain | r23 own checks | closed |
-| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r23 bench | closed |
-| peak lookups per cycle | at least 4.0 | 4.000 | r23 bench | closed |
-| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r23 bench | closed |
-| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r23 bench | missed, see below |
-| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 102,098 routed with tree, repair and hold buffers | r23 | over the estimate, within the limit |
-| SLVT share | at most 28% | 7.88% of the final cells | r23 own checks | closed |
-| outline | 1.6:1, 53% at the start | core 317.844 x 198.72 um, 52.99% at the start, 56.5% routed; die 322.368 x 203.04 um (65,454 um2, 1.59:1); since commit a23e3d8 the die is 322.368 x 201.48 um (64,951 um2, 1.6:1) | r23 | die at 1.6:1 not yet through a run |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing and after the electrical ECO's reroute, DRC deck passes | r21, r23 | closed |
-| reserved M7 tracks | no block wire on any | no shape on any of 1,679 reserved tracks | r23 own checks | closed |
-| static IR drop per rail | at most 2% | VDD 1.42%, VSS 0.88%, both at the collectors' address register file | r23 | closed |
-| clock slew | sign-off's 60 ps | 55.6 ps at TT | r23 | closed |
-| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | worst slew 0.294 ns at SS; no pin over in either mode at any corner (0.494 ns in r19) | r23 | closed |
-| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps) | own limits | clk: 278 to 343 ps at SS (skew 64.8 ps) and 160.5 to 198.1 ps at FF (37.6 ps); scan_clk: 303 to 435 ps at SS (131.8 ps) | r23 own checks | clk skew open |
-| power on the workload | reported | 96.19 mW | r23 | reported |
-| coverage | 90% lines and branches | passes (99.37% lines, 99.04% branches) | r23 | closed |
-| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r23 | closed |
-| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes | r23 | closed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 28 checks pass; frozen, antenna, rebuilt, levels, faults and record not applicable | r23 | closed |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +5.9 ps worst over both modes and every corner (bank 1, merge_valid); -25.5 ps before the 34 functional threshold swaps | r26 | closed |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +8.99 ps (SS), +1.87 ps (FF); functional +18.2 ps (SS), +7.36 ps (FF) | r26 | closed |
+| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r26 | closed |
+| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 20.9 ps at most | r26 | closed |
+| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r26 own checks | closed |
+| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r26 bench | closed |
+| peak lookups per cycle | at least 4.0 | 4.000 | r26 bench | closed |
+| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r26 bench | closed |
+| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r26 bench | missed, see below |
+| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 98,034 placed with tree, repair and hold buffers | r26 | over the estimate, within the limit |
+| SLVT share | at most 28% | 8.14% of the final cells | r26 own checks | closed |
+| outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 56.5% routed | r26 | closed |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing and after the electrical ECO's reroute, DRC deck passes | r26 | closed |
+| reserved M7 tracks | no block wire on any, open in the abstract | no shape on any of 1,679 reserved tracks; the LEF leaves all 1,679 open | r26 own checks | closed |
+| static IR drop per rail | at most 2% | 1.42% on the worse rail (9.9 mV) | r26 | closed |
+| clock slew | sign-off's 60 ps | 67.3 ps at TT on one pin of 19,673 | r26 | open |
+| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | sign-off's electrical check passes every item | r26 | closed |
+| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps) | own limits | clk: 291.2 to 340.4 ps at SS (skew 49.25 ps) and 167.9 to 197.4 ps at FF (29.49 ps); scan_clk: 316.4 to 454.8 ps at SS (138.4 ps) | r26 own checks | closed |
+| power on the workload | reported | 97.07 mW | r26 | reported |
+| coverage | 90% lines and branches | passes (99.39% lines, 96.64% branches) | r26 | closed |
+| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r26 | closed |
+| equivalence and RTL comparison | proved | final netlist equals the synthesized one (76 of 61,711 compare points by 20,000 random cycles); the RTL comparison passes | r26 | closed |
+| sign-off | SIGNOFF PASS | SIGNOFF FAIL: 27 checks pass, clocks fails on the one slew pin | r26 | open |
 
 The collector count was set by the rule of the plan: the value within 16 to 32 that comes nearest
 50,000 cells. No value reaches it, because the lane queues and the banks' write buffers hold most of
