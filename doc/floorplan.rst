@@ -27,7 +27,7 @@ die height                  201.48 um                            die width / 1.6
 die area                    64,951 um2
 margins                     west 2.16, south 2.16, east 2.364,   what the die leaves around the core
                             north 0.6 um
-utilization                 52.99% at the start, 56.5% routed    run r23
+utilization                 52.99% at the start, 56.5% routed    run r26
 ==========================  ===================================  =========================================
 
 The core is sized from the first synthesis (Saffron-DIR specification and plan, Floorplan). The
@@ -115,14 +115,14 @@ multicast handshake. It prints the worst latency of each bank.
 =====  ============  ==========================  ======
 bank   bench on RTL  bench on the final netlist  run
 =====  ============  ==========================  ======
-0      8 cycles      8 cycles                    r23
-1      8 cycles      8 cycles                    r23
-2      8 cycles      8 cycles                    r23
-3      8 cycles      8 cycles                    r23
-4      8 cycles      8 cycles                    r23
-5      8 cycles      8 cycles                    r23
-6      8 cycles      8 cycles                    r23
-7      8 cycles      8 cycles                    r23
+0      8 cycles      8 cycles                    r26
+1      8 cycles      8 cycles                    r26
+2      8 cycles      8 cycles                    r26
+3      8 cycles      8 cycles                    r26
+4      8 cycles      8 cycles                    r26
+5      8 cycles      8 cycles                    r26
+6      8 cycles      8 cycles                    r26
+7      8 cycles      8 cycles                    r26
 =====  ============  ==========================  ======
 
 The RTL figures are the bench's own lines. On the final netlist sign-off runs the bench from four
@@ -143,25 +143,30 @@ which is short because the chains are ordered by place.
 The farthest bank sets each stage: bank pair 3 for X1, at the east end of the array and farthest from
 the scheduler, and pair 0 for X2, at the west end and farthest from the issue unit east of centre.
 
-=====  ============  ===========  ==================  ==================  ===========================
-stage  farthest      longest bit  wire of the bank    worst setup slack   run
-       bank          (um)         (um)                at SS (ps)
-=====  ============  ===========  ==================  ==================  ===========================
-X1     6 (pair 3)    244.8        9,476 (estimate)    +539.0              r25a, clock tree, no wires
-X2     0 (pair 0)    138.0        9,724 (estimate)    +771.3              r25a, clock tree, no wires
-=====  ============  ===========  ==================  ==================  ===========================
+=====  ============  ===========  ==========  ==================  ======
+stage  farthest      longest bit  wire of     worst setup slack   run
+       bank          (um)         the bank    at SS (ps)
+=====  ============  ===========  ==========  ==================  ======
+X1     6 (pair 3)    244.8        10,986      +570.5              r26
+X2     0 (pair 0)    138.0        10,117      +735.7              r26
+=====  ============  ===========  ==========  ==================  ======
 
 The farthest bank is the one whose bits travel furthest on average. Bank 7, the other bank of pair 3,
-has the single longest X1 bit (298.8 um) and the worst X1 slack (+523.7 ps). Run r25a's figures come
-from the clock-tree database with placement parasitics. Its wire is the sum of the nets' half
-perimeters, so it is an estimate. The worst path of X1 ends at bank 6's lookup clock gate enable and
-that of X2 at a capture clock gate of the issue unit. The block's worst setup path in
-run r23 was +5.4 ps at SS inside stage B of bank 2 (lookup address to merge register), so neither
-crossbar stage set the block's slack there.
+has the single longest X1 bit (298.8 um) and the worst X1 slack (+528.0 ps). The wire is that of the
+routed nets in run r26, read at SS with the run's SPEF. The worst path of X1 ends at bank 6's lookup
+clock gate enable and that of X2 at a capture clock gate of the issue unit. The block's worst setup
+path in run r26 was +5.9 ps at SS inside bank 1 (its merge register), so neither crossbar stage sets
+the block's slack.
 
-Which layers the buses take is known only from the routed wires, and run r25a has none. The plan routes
-X1 east on M6 and the bank results north up the channels on M5 and M7 and then east on M6. In run r15's
-global routing M7 carried 0.88% of its capacity, so the buses ran almost wholly below M7.
+=====  =====================================================================================
+stage  share of the routed wire by layer over all eight banks (run r26)
+=====  =====================================================================================
+X1     M2 7.4%, M3 12.3%, M4 16.0%, M5 10.5%, M6 53.4%, M7 0.4%
+X2     M2 6.6%, M3 19.6%, M4 17.0%, M5 33.0%, M6 19.3%, M7 4.6%
+=====  =====================================================================================
+
+As planned, X1 runs east mostly on M6, and the bank results climb the channels on M5 before turning
+east. Both keep almost wholly below M7.
 
 
 Reserved M7 tracks
@@ -170,15 +175,15 @@ Reserved M7 tracks
 =================================================  =================================  ==================
 figure                                             value                              run
 =================================================  =================================  ==================
-M7 tracks, pitch 0.064 um from x = 0.016 um        5,037                              r25a
-reserved tracks (every third from the west edge)   1,679                              r25a
-routing obstructions on reserved tracks            1,679, one a track                 r25a
-block shapes on reserved tracks                    none                               r23 own check
-power straps on free tracks                        238 single-track straps, 119 VDD   r25a
+M7 tracks, pitch 0.064 um from x = 0.016 um        5,037                              r26
+reserved tracks (every third from the west edge)   1,679                              r26
+routing obstructions on reserved tracks            1,679, one a track                 r26
+block shapes on reserved tracks                    none                               r26 own check
+power straps on free tracks                        238 single-track straps, 119 VDD   r26
                                                    and 119 VSS, 6.92% of the free
                                                    track length
-signal wire on M7                                  3,744 um, about 0.55% of the free  r15
-                                                   track length of that die
+signal wire on free M7 tracks                      5,108 um on 156 tracks, 0.755% of  r26
+                                                   the free track length
 =================================================  =================================  ==================
 
 The free track length is 3,358 free tracks times the die height. No block shape of any net, power
@@ -197,8 +202,8 @@ specification's figure, fed from the block's M9 supply pins.
 ======  ======  =====  ============================================  ======
 rail    drop    limit  worst place                                   run
 ======  ======  =====  ============================================  ======
-VDD     1.42%   2%     the collectors' address register file          r23
-VSS     0.88%   2%     the collectors' address register file          r23
+VDD     1.42%   2%     the collectors' address register file          r26
+VSS     0.87%   2%     the collectors' address register file          r26
 ======  ======  =====  ============================================  ======
 
 The address register file draws the most power per area in the block (4.7 mW on the workload, run

@@ -252,7 +252,20 @@ Each view is read back once in a fresh session of its own tool by ``make read-ba
 both Liberty files, the netlist (linked against the kit), the SPEF on that netlist, each mode's SDC
 and the pin-order file against the placed pins in OpenROAD, and the GDS in KLayout in batch mode. The
 read-back fails on a missing view, a read error, a reserved M7 track under an obstruction, or a pin
-placed off the edge and layer of the pin-order file.
+placed off the edge and layer of the pin-order file. On the views of run r26 every view read back:
+
+=========  ==================================================================================
+view       read back (run r26)
+=========  ==================================================================================
+LEF        322.368 x 201.480 um, class BLOCK, 752 signal pins, VDD and VSS on M9, obstructions
+           on M1 to M8, 0 of 1,679 reserved M7 tracks under an obstruction
+Liberty    slow and fast, cell ``saffron_dir``, 805 pins, clock pins ``cfg_clk`` and ``clk``
+netlist    261,126 instances with fill and taps, 22 macros, 752 ports
+SPEF       633 drivers without parasitics (constant and unloaded nets), none partial
+SDC        func: ``clk`` 1,250 ps and ``cfg_clk`` 10,000 ps; shift: ``scan_clk`` 10,000 ps
+pins       752 signal pins as in the pin-order file (north 286, south 122, west 344)
+GDS        322.368 x 201.480 um, 232 cells, 45 layers; the four memory cells have no shapes
+=========  ==================================================================================
 
 Until the block is signed off, the README lists what is still open, and the views come from the best
 routed database.
