@@ -135,6 +135,7 @@ models.
 | `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/saffron_dir.toml --record`, then the own checks (`make own-checks`) |
 | `make floorplan-figures` | the floorplan note's figures from the routed database and the sign-off report: X1 and X2 buses per bank with wire by layer and worst setup slack at SS, M7 use, clock at the port registers, latency per bank, IR drop per rail |
 | `make read-back-views` | reads every hand-off view back once in a fresh session (OpenROAD, and KLayout for the GDS) |
+| `make picture-units` | the layout picture by unit, without wires (`UNITS_DESIGN`, `UNITS_PICTURE`) |
 | `make synth-units` | the flow's synthesis with the plan's units kept as modules, for the cells per unit |
 
 `build/` may be a link to a folder with room for about 20 GB.
