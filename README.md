@@ -35,7 +35,7 @@ Open (rows in `signoff/pending`):
   leaves within 10 um; that change has not been through layout.
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24. A collector
   is held 76.50 cycles against the 66 derived, 6.23 of them in fallbacks that all follow a dropped
-  bank training (run r24). Two changes measured outside the frozen RTL lift it to 0.238. They alter
+  bank training (run r24). Two changes measured outside the frozen RTL (branch `collector-prototypes`) lift it to 0.238. They alter
   the interface note's collection rules and are not taken into this release.
 
 Open without a row:
