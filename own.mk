@@ -19,10 +19,11 @@ OWN_THREADS      ?= 4
 SLVT_MAX_PCT     ?= 28
 MAX_UTIL_PCT     ?= 60
 SCAN_CHAINS      ?= 16
-# Skew and insertion limits per clock, as NAME=SKEW_PS:INSERTION_PS. A clock without one fails.
-# Skew and insertion limits of the plan's clock section, in ps
-CLOCK_LIMITS_FUNC  ?= clk=60:450 cfg_clk=100:600
-CLOCK_LIMITS_SHIFT ?= scan_clk=150:600
+# Skew and insertion limits per clock, as NAME=SKEW_PS:INSERTION_PS, with :MACRO_LEAD_PS where the
+# memories' clock pins have their own target ahead of the registers. A clock without one fails.
+# Limits of the plan's section "Scan and clock gating", in ps
+CLOCK_LIMITS_FUNC  ?= clk=60:450:100 cfg_clk=100:600
+CLOCK_LIMITS_SHIFT ?= scan_clk=150:600:100
 
 OWN_CHECKS := slvt reserved-tracks lef clock-tree-func clock-tree-shift scan-shift reset-xsim reset-xsim-rtl
 MODEL_OPTIONS = $(foreach model,$(OWN_MACRO_MODELS),--model $(model))

@@ -318,18 +318,33 @@ its registers until it is within half a buffer's delay; the gates' own clock pin
 which their enables need.
 
 The register port's leaves are brought to the core's target as well, since in shift mode ``scan_clk``
-drives both trees and the chains cross between them. The project's own limits on the trees are
-measured at the clock pins of flops, latches and macros, the gates' pins left out. Skew is the spread
-of the late arrivals at each corner, since the derate between early and late paths is the timing
-checks' margin and not the tree's:
+drives both trees and the chains cross between them.
 
-============  ==========  ==============  ===========================================================
-clock         skew (ps)   insertion (ps)  reason
-============  ==========  ==============  ===========================================================
-``clk``       60          450             about 5% of the period; the port budgets assume the mean
-``cfg_clk``   100         600             a 10 ns clock with 63 registers
-``scan_clk``  150         600             shift has 10 ns, and skew sets the chains' hold buffers
-============  ==========  ==============  ===========================================================
+The memories' clock pins have a target of their own, 50 ps at SS before the registers' target (about
+29 ps at FF). On the registers' target, 1,105 of the 2,238 memory inputs missed hold at FF on the
+tree's estimate, by up to 24.1 ps, from the memories' 50 ps library hold and the derates beyond the
+common point, and they took most of the 7,899 hold buffers after the tree; their worst setup slack was
+119.8 ps (tree of run r26). Each memory clock pin hangs first on the leaf of its nearest free flop. It
+is then moved up the tree, one buffer at a time, until it is early enough, and balanced to its target
+with stages of its own. On the placement of r26 this left the 24 pins 440 to 464 ps at SS against
+registers at 487 to 512 ps, and 1,871 hold buffers after the tree (trial tree r27a).
+
+The project's own limits on the trees are measured at the clock pins of flops, latches and macros, the
+gates' pins left out. Skew is the spread of the late arrivals at each corner, since the derate between
+early and late paths is the timing checks' margin and not the tree's. Where a clock has a memory lead,
+skew is the registers', and each memory clock pin must arrive no later than the latest register and
+no more than the lead before the earliest one:
+
+============  ==========  ==============  ===========  ====================================================
+clock         skew (ps)   insertion (ps)  memory lead  reason
+                                          (ps)
+============  ==========  ==============  ===========  ====================================================
+``clk``       60          450             100          about 5% of the period; the port budgets assume the
+                                                       mean; the lead is twice the memories' target
+``cfg_clk``   100         600             none         a 10 ns clock with 63 registers and no memory
+``scan_clk``  150         600             100          shift has 10 ns, and skew sets the chains' hold
+                                                       buffers; the memories keep the lead of ``clk``
+============  ==========  ==============  ===========  ====================================================
 
 
 Floorplan

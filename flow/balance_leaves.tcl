@@ -12,6 +12,18 @@ set balance_stage_cell BUFx8_ASAP7_75t_L
 set balance_percentile 0.97
 set balance_max_passes 24
 
+# MEMORY CLOCK PINS AHEAD OF THE REGISTERS
+# The memories' clock pins have a target of their own, balance_memory_lead ps (at SS) before the
+# registers' target (plan, "Clock tree"). On the registers' target, 1,105 of 2,238 memory inputs
+# missed hold at FF on the tree's estimate, by up to 24.1 ps, with the memories' 50 ps library hold
+# and the derates beyond the common point, while their worst setup slack was 119.8 ps (tree of run
+# r26). At SS a stage is about 1.7 times its delay at FF, so 50 ps at SS is about 29 ps at FF. A
+# memory pin hangs on the leaf of its nearest flop (flow/clock.tcl), which arrives near the registers'
+# target, so the pin is first moved up the tree, one buffer at a time, until it is early enough for
+# a stage to bring it to its own target.
+set balance_memory_lead 50.0
+set balance_macro_pins [dict create]
+
 # Leaf nets below a clock net: followed through buffers, inverters and clock gates.
 proc clock_leaf_nets {root_net} {
   set queue [list $root_net]
@@ -32,6 +44,7 @@ proc clock_leaf_nets {root_net} {
       set pin [[$iterm getMTerm] getName]
       if {[[$inst getMaster] isBlock]} {
         lappend sinks "[$inst getName]/$pin"
+        dict set ::balance_macro_pins "[$inst getName]/$pin" 1
       } elseif {[string match BUF* $master] || [string match INV* $master]} {
         lappend queue [[$inst findITerm Y] getNet]
       } elseif {[string match ICG* $master] && $pin eq "CLK"} {
@@ -58,8 +71,92 @@ proc leaf_arrival {sinks} {
   return $latest
 }
 
+# A leaf's sinks in groups of one kind: its registers' clock pins, and its memories' clock pins, each
+# group with the lead that it keeps before the target.
+proc leaf_groups {leaves} {
+  global balance_memory_lead
+  set groups {}
+  foreach leaf $leaves {
+    lassign $leaf net_name sinks
+    set registers {}
+    set macros {}
+    foreach sink $sinks {
+      if {[dict exists $::balance_macro_pins $sink]} {
+        lappend macros $sink
+      } else {
+        lappend registers $sink
+      }
+    }
+    if {[llength $registers]} {
+      lappend groups [list $net_name $registers 0.0]
+    }
+    if {[llength $macros]} {
+      lappend groups [list $net_name $macros $balance_memory_lead]
+    }
+  }
+  return $groups
+}
+
+proc pin_iterm {name} {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr {$slash - 1}]]]
+  if {$inst eq "NULL"} {
+    error "leaf balancing: no instance for $name"
+  }
+  return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+}
+
+# Each memory clock pin that arrives later than its target less half a stage is moved to the input
+# net of the buffer that drives it, pass by pass, so that a stage can then bring it to its target.
+# A pin is never moved past a clock gate or the clock mux: it stops below a driver that is not a buffer.
+proc lift_memory_pins {groups target {passes 6}} {
+  set moved 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set lifted 0
+    foreach group $groups {
+      lassign $group net_name pins lead
+      if {$lead == 0.0} {
+        continue
+      }
+      foreach pin $pins {
+        if {[leaf_arrival [list $pin]] <= $target - $lead - 12.5} {
+          continue
+        }
+        set iterm [pin_iterm $pin]
+        set driver [net_driver [$iterm getNet]]
+        if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+          continue
+        }
+        set upper [[$driver findITerm A] getNet]
+        $iterm disconnect
+        $iterm connect $upper
+        incr lifted
+      }
+    }
+    incr moved $lifted
+    if {!$lifted} {
+      break
+    }
+    estimate_parasitics -placement
+  }
+  set arrivals {}
+  foreach group $groups {
+    if {[lindex $group 2] != 0.0} {
+      foreach pin [lindex $group 1] {
+        lappend arrivals [leaf_arrival [list $pin]]
+      }
+    }
+  }
+  if {[llength $arrivals]} {
+    set arrivals [lsort -real $arrivals]
+    puts [format "memory clock pins: %d moves up the tree; %d pins now %.1f to %.1f ps, against their target of %.1f" \
+      $moved [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {$target - $::balance_memory_lead}]]
+  }
+}
+
 # The root is given as an instance output pin, such as the clock mux's. Without a target, the leaves
-# are balanced to the percentile of their own arrivals; the target used is returned.
+# are balanced to the percentile of their registers' arrivals; the target used is returned. Memory
+# pins are balanced to the target less their lead.
 proc balance_core_leaves {root_inst root_pin {target ""}} {
   global balance_stage_cell balance_percentile balance_max_passes
   set inst [[ord::get_db_block] findInst $root_inst]
@@ -70,25 +167,29 @@ proc balance_core_leaves {root_inst root_pin {target ""}} {
   if {![llength $leaves]} {
     error "leaf balancing: no clock leaf below $root_inst/$root_pin"
   }
+  set groups [leaf_groups $leaves]
   set arrivals {}
-  foreach leaf $leaves {
-    lappend arrivals [leaf_arrival [lindex $leaf 1]]
+  foreach group $groups {
+    if {[lindex $group 2] == 0.0} {
+      lappend arrivals [leaf_arrival [lindex $group 1]]
+    }
   }
   set sorted [lsort -real $arrivals]
   set count [llength $sorted]
   if {$target eq ""} {
     set target [lindex $sorted [expr {int($balance_percentile * ($count - 1))}]]
   }
-  puts [format "leaf balancing: %d leaves, arrival %.1f to %.1f ps, median %.1f, target %.1f" \
+  puts [format "leaf balancing: %d leaves, register arrival %.1f to %.1f ps, median %.1f, target %.1f" \
     $count [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]] $target]
+  lift_memory_pins $groups $target
   set added 0
   for {set pass 1} {$pass <= $balance_max_passes} {incr pass} {
     set inserted 0
     set early 0.0
-    foreach leaf $leaves {
-      lassign $leaf net_name sinks
+    foreach group $groups {
+      lassign $group net_name sinks lead
       set arrival [leaf_arrival $sinks]
-      set deficit [expr {$target - $arrival}]
+      set deficit [expr {$target - $lead - $arrival}]
       if {$deficit > $early} {
         set early $deficit
       }
@@ -108,18 +209,30 @@ proc balance_core_leaves {root_inst root_pin {target ""}} {
       incr added
       incr inserted
     }
-    puts [format "leaf balancing pass %d: %d stages added, earliest leaf %.1f ps before the target" $pass $inserted $early]
+    puts [format "leaf balancing pass %d: %d stages added, earliest group %.1f ps before its target" $pass $inserted $early]
     if {!$inserted} {
       break
     }
     estimate_parasitics -placement
   }
   set final {}
-  foreach leaf $leaves {
-    lappend final [leaf_arrival [lindex $leaf 1]]
+  set final_macros {}
+  foreach group $groups {
+    if {[lindex $group 2] == 0.0} {
+      lappend final [leaf_arrival [lindex $group 1]]
+    } else {
+      foreach pin [lindex $group 1] {
+        lappend final_macros [leaf_arrival [list $pin]]
+      }
+    }
   }
   set final [lsort -real $final]
-  puts [format "leaf balancing: %d stages in all; arrival now %.1f to %.1f ps" $added [lindex $final 0] [lindex $final end]]
+  puts [format "leaf balancing: %d stages in all; register leaves now %.1f to %.1f ps" $added [lindex $final 0] [lindex $final end]]
+  if {[llength $final_macros]} {
+    set final_macros [lsort -real $final_macros]
+    puts [format "leaf balancing: %d memory clock pins now %.1f to %.1f ps" [llength $final_macros] \
+      [lindex $final_macros 0] [lindex $final_macros end]]
+  }
   return $target
 }
 
@@ -257,7 +370,7 @@ set balance_small_stages {BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L
 set balance_small_span 10.0
 
 proc tune_balance_stages {root_inst root_pin target} {
-  global balance_stage_sizes balance_slew_limit balance_small_stages balance_small_span
+  global balance_stage_sizes balance_slew_limit balance_small_stages balance_small_span balance_memory_lead
   set block [ord::get_db_block]
   set leaves [clock_leaf_nets [[[$block findInst $root_inst] findITerm $root_pin] getNet]]
   set resized 0
@@ -267,17 +380,28 @@ proc tune_balance_stages {root_inst root_pin target} {
     if {$driver eq "" || ![string match clock_balance_buf* [$driver getName]]} {
       continue
     }
+    # A stage that drives memory clock pins only is sized to the memories' own target.
+    set leaf_target $target
+    set macro_sinks 0
+    foreach sink $sinks {
+      if {[dict exists $::balance_macro_pins $sink]} {
+        incr macro_sinks
+      }
+    }
+    if {$macro_sinks == [llength $sinks]} {
+      set leaf_target [expr {$target - $balance_memory_lead}]
+    }
     set start [[$driver getMaster] getName]
     set box [[$block findNet $net_name] getTermBBox]
     set span [expr {([$box xMax] - [$box xMin] + [$box yMax] - [$box yMin]) / double([$block getDbUnitsPerMicron])}]
     set best $start
-    set best_error [expr {abs([leaf_arrival $sinks] - $target)}]
+    set best_error [expr {abs([leaf_arrival $sinks] - $leaf_target)}]
     foreach size $balance_stage_sizes {
       if {$span > $balance_small_span && $size in $balance_small_stages} {
         continue
       }
       $driver swapMaster [[ord::get_db] findMaster $size]
-      set error [expr {abs([leaf_arrival $sinks] - $target)}]
+      set error [expr {abs([leaf_arrival $sinks] - $leaf_target)}]
       if {$error < $best_error - 0.5 && [leaf_slew $sinks] <= $balance_slew_limit} {
         set best $size
         set best_error $error
@@ -289,11 +413,13 @@ proc tune_balance_stages {root_inst root_pin target} {
     }
   }
   set final {}
-  foreach leaf $leaves {
-    lappend final [leaf_arrival [lindex $leaf 1]]
+  foreach group [leaf_groups $leaves] {
+    if {[lindex $group 2] == 0.0} {
+      lappend final [leaf_arrival [lindex $group 1]]
+    }
   }
   set final [lsort -real $final]
   set count [llength $final]
-  puts [format "balancing stages resized: %d; leaves %.1f to %.1f ps, 1%% and 99%% at %.1f and %.1f" $resized \
+  puts [format "balancing stages resized: %d; register leaves %.1f to %.1f ps, 1%% and 99%% at %.1f and %.1f" $resized \
     [lindex $final 0] [lindex $final end] [lindex $final [expr {$count / 100}]] [lindex $final [expr {$count * 99 / 100}]]]
 }

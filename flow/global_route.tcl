@@ -31,14 +31,21 @@ global_route -start_incremental
 # their loads: sign-off found 0.49 ns of slew at the clock muxes' select and up to 0.39 ns at scan
 # enables in bank 2 (run r19). The case analysis is lifted while repair_design runs.
 # With a 10% slew margin here, the extracted wires still had 6 nets over the electrical ECO's 5%
-# (run r21), and their 7 buffers cost a full detailed route. A 20% margin is taken so that the
-# global-route estimate leaves nothing for that ECO.
+# (run r21), and their 7 buffers cost a full detailed route. With 20%, 3 nets were still over
+# (run r26): two select nets of 70 and 85 loads read 252 and 246 ps on the global-route estimate
+# and over 304 ps on the extracted wires (about 21% more), so the margin is now 30%.
 unset_case_analysis [get_ports {test_mode scan_en}]
-repair_design -slew_margin 20
+repair_design -slew_margin 30
 read_mode func
 repair_timing -setup -repair_tns 100
 add_memory_hold_margin
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+# The third net of run r26 had been repaired: setup repair then removed one of its three buffers
+# and joined its loads (23 to 36 loads, 314 ps). Slew is therefore repaired once more after the
+# timing repairs, with the same margin.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 30
+read_mode func
 detailed_placement
 global_route -end_incremental -congestion_report_file $out_dir/congestion_repaired.rpt
 global_connect

@@ -165,10 +165,10 @@ proc measure_corner {corner} {
           }
           macro {
             dict incr macro_pins $clock
-            dict lappend arrivals $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+            dict lappend arrivals $clock macro [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
           }
           register {
-            dict lappend arrivals $clock [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
+            dict lappend arrivals $clock register [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise]
           }
         }
       }
@@ -189,10 +189,9 @@ proc measure_corner {corner} {
     set macros [expr {[dict exists $macro_pins $clock] ? [dict get $macro_pins $clock] : 0}]
     set sinks 0
     set no_rise 0
-    set low -
-    set high -
+    set range [dict create register {- -} macro {- -}]
     if {[dict exists $arrivals $clock]} {
-      foreach {early late} [dict get $arrivals $clock] {
+      foreach {kind early late} [dict get $arrivals $clock] {
         incr sinks
         # A sink reached only by the clock fall reads as an infinite rise arrival. With a gate's test
         # enable held at 1 this OpenSTA drops the kit ICG's unconditional CLK to GCLK arc and keeps
@@ -201,15 +200,17 @@ proc measure_corner {corner} {
           incr no_rise
           continue
         }
+        lassign [dict get $range $kind] low high
         if {$low eq "-" || $late - $edge < $low} {
           set low [expr {$late - $edge}]
         }
         if {$high eq "-" || $late - $edge > $high} {
           set high [expr {$late - $edge}]
         }
+        dict set range $kind [list $low $high]
       }
     }
-    puts "RESULT $clock $sinks $macros $gates $no_rise $low $high"
+    puts "RESULT $clock $sinks $macros $gates $no_rise [dict get $range register] [dict get $range macro]"
   }
 }
 
@@ -220,11 +221,18 @@ proc main {} {
 
   # LIMITS
   set limits [dict create]
+  # NAME=SKEW_PS:INSERTION_PS, or NAME=SKEW_PS:INSERTION_PS:MACRO_LEAD_PS for a clock whose memory
+  # macros have a target of their own ahead of the registers (plan, "Clock tree"). With a lead, the
+  # skew is that of the registers, and every macro clock pin must arrive no later than the latest
+  # register and no more than the lead before the earliest one.
   foreach item [setting CLOCK_LIMITS] {
-    if {![regexp {^([^=]+)=([0-9.]+):([0-9.]+)$} $item -> clock skew insertion]} {
-      fail "cannot check: unparsed limit '$item' (NAME=SKEW_PS:INSERTION_PS)"
+    if {![regexp {^([^=]+)=([0-9.]+):([0-9.]+)(?::([0-9.]+))?$} $item -> clock skew insertion lead]} {
+      fail "cannot check: unparsed limit '$item' (NAME=SKEW_PS:INSERTION_PS\[:MACRO_LEAD_PS\])"
     }
-    dict set limits $clock [list $skew $insertion]
+    if {$lead eq ""} {
+      set lead -
+    }
+    dict set limits $clock [list $skew $insertion $lead]
   }
 
   # UTILIZATION
@@ -274,10 +282,11 @@ proc main {} {
     }
     set lines [lsearch -all -inline -glob [split $output \n] RESULT*]
     foreach line $lines {
-      if {![regexp {^RESULT (\S+) (\d+) (\d+) (\d+) (\d+) (\S+) (\S+)$} $line -> clock sinks macros gates no_rise low high]} {
+      if {![regexp {^RESULT (\S+) (\d+) (\d+) (\d+) (\d+) (\S+) (\S+) (\S+) (\S+)$} $line -> clock sinks macros gates no_rise \
+          low high macro_low macro_high]} {
         fail "cannot check: unparsed result at $corner: $line"
       }
-      dict set results $clock $corner [list $sinks $macros $gates $no_rise $low $high]
+      dict set results $clock $corner [list $sinks $macros $gates $no_rise $low $high $macro_low $macro_high]
     }
     if {$status != 0 || [llength $lines] == 0} {
       set tail [lrange [lsearch -all -inline -not -regexp [split $output \n] {^\[(INFO|WARNING)|^\s*$}] end-4 end]
@@ -294,39 +303,64 @@ proc main {} {
     lappend failures [format "utilization %.2f%% over %s%%" $util_pct $max_util_pct]
   }
   puts "late rise latency over the clock pins of flops, latches and macros; clock-gating cells left out"
-  set columns "%-10s %-6s %-6s %7s %6s %7s %9s %12s %12s %10s %14s %10s"
+  puts "with a macro lead, min, max and skew are the registers', and the macros' range is given apart"
+  set columns "%-10s %-6s %-6s %7s %6s %7s %9s %12s %12s %10s %14s %10s %12s %12s %14s"
   puts [format $columns clock mode corner sinks macros no_rise gate_pins min_latency_ps max_latency_ps skew_ps \
-    skew_limit_ps ins_limit_ps]
+    skew_limit_ps ins_limit_ps macro_min_ps macro_max_ps macro_lead_ps]
   foreach clock $clocks {
     if {![dict exists $limits $clock]} {
       lappend failures "no skew and insertion limit given for clock $clock"
-      set limit {- -}
+      set limit {- - -}
     } else {
       set limit [dict get $limits $clock]
     }
+    set lead [lindex $limit 2]
     foreach corner $corners {
       if {![dict exists $results $clock $corner]} {
         fail "cannot check: no result for $clock at $corner"
       }
-      lassign [dict get $results $clock $corner] sinks macros gates no_rise low high
+      lassign [dict get $results $clock $corner] sinks macros gates no_rise low high macro_low macro_high
       if {$sinks == 0} {
         lappend failures "clock $clock reaches no register at $corner"
       } elseif {$no_rise > 0} {
         lappend failures "$no_rise of $sinks $clock sinks see no rising clock edge at $corner"
       }
+      # Without a lead, the macros count with the registers.
+      if {$lead eq "-" && $macro_low ne "-"} {
+        set low [expr {$low eq "-" ? $macro_low : min($low, $macro_low)}]
+        set high [expr {$high eq "-" ? $macro_high : max($high, $macro_high)}]
+        set macro_low -
+        set macro_high -
+      }
+      set macro_columns [list [expr {$macro_low eq "-" ? "-" : [format %.2f $macro_low]}] \
+        [expr {$macro_high eq "-" ? "-" : [format %.2f $macro_high]}] $lead]
       if {$low eq "-"} {
-        puts [format $columns $clock $mode $corner $sinks $macros $no_rise $gates - - - {*}$limit]
+        puts [format $columns $clock $mode $corner $sinks $macros $no_rise $gates - - - {*}[lrange $limit 0 1] {*}$macro_columns]
+        if {$lead ne "-" && $macro_low ne "-"} {
+          lappend failures "$clock has macro clock pins but no register to lead at $corner"
+        }
         continue
       }
       set skew [expr {$high - $low}]
       puts [format $columns $clock $mode $corner $sinks $macros $no_rise $gates [format %.2f $low] [format %.2f $high] \
-        [format %.2f $skew] {*}$limit]
+        [format %.2f $skew] {*}[lrange $limit 0 1] {*}$macro_columns]
       if {[lindex $limit 0] ne "-"} {
         if {$skew > [lindex $limit 0]} {
           lappend failures [format "%s skew %.2f ps at %s over %s ps" $clock $skew $corner [lindex $limit 0]]
         }
-        if {$high > [lindex $limit 1]} {
-          lappend failures [format "%s insertion %.2f ps at %s over %s ps" $clock $high $corner [lindex $limit 1]]
+        set latest [expr {$macro_high eq "-" ? $high : max($high, $macro_high)}]
+        if {$latest > [lindex $limit 1]} {
+          lappend failures [format "%s insertion %.2f ps at %s over %s ps" $clock $latest $corner [lindex $limit 1]]
+        }
+      }
+      if {$lead ne "-" && $macro_low ne "-"} {
+        if {$macro_high > $high} {
+          lappend failures [format "%s macro clock pins up to %.2f ps at %s, after the latest register at %.2f ps" \
+            $clock $macro_high $corner $high]
+        }
+        if {$macro_low < $low - $lead} {
+          lappend failures [format "%s macro clock pins from %.2f ps at %s, more than %s ps before the earliest register at %.2f ps" \
+            $clock $macro_low $corner $lead $low]
         }
       }
     }

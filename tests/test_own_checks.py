@@ -187,7 +187,7 @@ def clock_rows(output):
     rows = {}
     for line in output.splitlines():
         fields = line.split()
-        if len(fields) == 12 and fields[1] == "func":
+        if len(fields) == 15 and fields[1] == "func":
             rows[fields[2]] = fields
     return rows
 
@@ -226,6 +226,31 @@ def test_clock_tree_gated_skew_over_limit_fails():
 def test_clock_tree_sinks_without_rising_edge_fail():
     status, verdict, _ = clock_tree("clk=20:400", "own_clock_gated.def", "own_clock_gated_shift.sdc")
     assert status == 1 and "4 of 4 clk sinks see no rising clock edge at SS" in verdict
+
+
+# A memory macro's clock pins (wclk, rclk) at the root, about 63 ps at SS ahead of two flops behind
+# four buffers; and the same with the flops at the root and the macro behind the buffers.
+def test_clock_tree_macro_counts_in_skew_without_lead():
+    status, verdict, output = clock_tree("clk=20:400", "own_clock_macro_early.def", MAX_UTIL_PCT="1000")
+    assert status == 1 and "clk skew" in verdict and "macro clock pins" not in verdict
+    assert float(clock_rows(output)["SS"][9]) > 50
+
+
+def test_clock_tree_macro_within_lead():
+    status, verdict, output = clock_tree("clk=20:400:100", "own_clock_macro_early.def", MAX_UTIL_PCT="1000")
+    assert status == 0 and verdict.startswith("CLOCK TREE PASS")
+    row = clock_rows(output)["SS"]
+    assert float(row[9]) < 1 and float(row[12]) < float(row[7]) - 50 and row[14] == "100"
+
+
+def test_clock_tree_macro_lead_over_limit_fails():
+    status, verdict, _ = clock_tree("clk=20:400:10", "own_clock_macro_early.def", MAX_UTIL_PCT="1000")
+    assert status == 1 and "more than 10 ps before the earliest register" in verdict
+
+
+def test_clock_tree_macro_after_registers_fails():
+    status, verdict, _ = clock_tree("clk=200:400:200", "own_clock_macro_late.def", MAX_UTIL_PCT="1000")
+    assert status == 1 and "after the latest register" in verdict
 
 
 def test_clock_tree_corner_without_liberty_fails():
