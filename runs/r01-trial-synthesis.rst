@@ -32,9 +32,9 @@ The issue unit holds four 4-entry lane queues of 141 bits and an 8-to-1 select o
 port at stage S. Each bank's four-entry write buffer is 4 x 200 flip-flops. Neither depends on the
 collector count, so no count within 16 to 32 reaches 50,000.
 
-We set ``COLLECTORS`` to 16, the count in the accepted range that comes nearest 50,000 cells, and record
-what it costs: the saturation run gives 0.206 invalidating requests a cycle (run r02), short of the 0.4
-that 24 collectors were planned to carry. The cell count stays inside the limit of 100,000 cells.
+``COLLECTORS`` is set to 16, the count in the accepted range that comes nearest 50,000 cells, and its
+cost is recorded: the saturation run gives 0.206 invalidating requests a cycle (run r02), short of the
+0.4 that 24 collectors were planned to carry. The cell count stays inside the limit of 100,000 cells.
 
 Not done: the lane queues and write buffers were not resized. Shrinking them would change the credit
 and drop figures that the throughput runs measure.

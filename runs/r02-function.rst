@@ -24,7 +24,7 @@ mutants, all modules                 85% min    30 of 30
 mutants, control logic               70% min    18 of 20
 ===================================  =========  ========================
 
-How we got there:
+How the figures were reached:
 
 - The first workload run gave 1.35 lookups a cycle. With EXACT_MIN_CONF at 1, a vector built by NOTEs
   (confidence 0) was never trusted, every invalidation went out as a broadcast of 63 or 64 agents, and

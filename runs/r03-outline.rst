@@ -22,7 +22,7 @@ macros (8 x 256x128, 12 x 256x64, 2 files)      19,999
 core area for 53%                               63,114
 =============================================  ===========
 
-At 1.6:1 this is 317.8 x 198.6 um. We round the core to whole rows (736 x 0.27 um = 198.72 um) and
+At 1.6:1 this is 317.8 x 198.6 um. The core is rounded to whole rows (736 x 0.27 um = 198.72 um) and
 whole sites (5,886 x 0.054 um = 317.844 um), and the die to 322.368 x 203.04 um, which is
 1,679 x 0.192 um wide (three M7 pitches). The core then holds 33,450 um2 at 52.96%.
 
@@ -38,7 +38,7 @@ west band, um               71.3                   82.1
 =========================  =====================  =====================
 
 The bands follow the core. The bank array stays flush east and flush south, so the north band takes
-the added height (72.72 um). With the width to spare we widen the bank channels back to 24 um, the
+the added height (72.72 um). With the width to spare the bank channels are widened back to 24 um, the
 figure that the first plan had before the trial outline forced 20 um, because each channel carries
 the logic of two banks. The west band takes the rest (82.1 um). The scheduler column is one
 channel wide, and each coarse table is centred in its quarter of the core height.

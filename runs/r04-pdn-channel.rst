@@ -7,8 +7,8 @@ The first floorplan of the 53% outline used the widest core that fits the die, 3
     [WARNING PDN-0178] Remaining channel (2.1600, 2.1510) - (320.1120, 200.8890) on M6 for nets: VSS
     [ERROR PDN-0179] Unable to repair all channels.
 
-The channel is the whole core, so no macro position caused it. We repeated the floorplan in a
-scratch folder, changing one size at a time:
+The channel is the whole core, so no macro position caused it. The floorplan was repeated in a
+scratch folder, with one size changed at a time:
 
 ==================================  =========================
 core (width x height, um)            pdngen
@@ -21,7 +21,7 @@ core (width x height, um)            pdngen
 ==================================  =========================
 
 So the fault follows the core width alone: the straps of the core grid end too near the core's
-east edge at 5,888 sites. We did not find which strap, and took 5,886 sites (317.844 um). The die
+east edge at 5,888 sites. The strap was not identified, and 5,886 sites (317.844 um) were taken. The die
 width stays 322.368 um, so the reserved-track pattern is unchanged, and utilization moves from
 52.94% to 52.96%.
 

@@ -28,7 +28,7 @@ TNS after repair              0                      0
 utilization                   64%                    53.1%
 ============================  =====================  =========
 
-We hold the placed design to 60% in ``MAX_UTIL_PCT``. Taps, tie cells and the port buffers take the
+The placed design is held to 60% in ``MAX_UTIL_PCT``. Taps, tie cells and the port buffers take the
 start from 52.96% to 53.1%, and the tree, hold buffers and repair at later stages usually add five to
 eight points more. A placed design above 60% means that repair is growing the netlist to meet timing,
 and routing then has little room over the macro columns.

@@ -13,7 +13,7 @@ at::
     [INFO RSZ-0094] Found 968 endpoints with setup violations.
            0* | ... | -249.137 |  -125522.0 |   -67862.7 |    968 | u_bank_7.merge_vectors\[64\]$_DFF_P_/D
 
-No repair closes 250 ps of clock skew, so we stopped the run and rebuilt the tree in a scratch
+No repair closes 250 ps of clock skew, so the run was stopped and the tree rebuilt in a scratch
 session to read the clock paths (``r06-cts-paths.txt``). Two faults showed:
 
 - With the memories off, the builder's macro tree holds the 172 clock gates. It balanced the

@@ -9,7 +9,7 @@ leaf of the flop nearest to the pin, one memory a leaf. The memories now arrive 
            0* | ... | -171.388 |  -142133.7 |    -1934.1 |    124 | u_bank_2.merge_valid$_SDFF_PN0_/D
     worst slack min -212.22
 
-and had not finished its first pass after seven minutes, so we stopped it. Without insertion delay
+and had not finished its first pass after seven minutes, so it was stopped. Without insertion delay
 the builder makes no separate tree for the clock gates: they hang on the same leaves as the free
 registers, and every gated register arrives one gate and two or three subtree levels later. The
 latencies at SS (mean of early and late, from the saved tree):

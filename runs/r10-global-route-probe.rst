@@ -1,7 +1,7 @@
 r10: global route of the tree, probe
 ====================================
 
-While hold repair of r09 ran, we routed its saved tree (before any repair) globally in a scratch
+While hold repair of r09 ran, its saved tree (before any repair) was routed globally in a scratch
 session with the flow's settings (M2 to M7, adjustment 0.25, reserved M7 tracks blocked), to read
 congestion before the flow's own global route. The router's report (``r10-global-route-probe.txt``)::
 

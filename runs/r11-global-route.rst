@@ -31,7 +31,7 @@ worst hold, ps          -108.9       -97.4                  -97.4
 overflow                             0                      0
 =====================  ===========  =====================  =================
 
-Hold repair with a 10 ps margin then ran 33 minutes without finishing a pass, and we ended the run
+Hold repair with a 10 ps margin then ran 33 minutes without finishing a pass, and the run was ended
 to report, so no global-route database was saved and detailed routing, fill, GDS and views were not
 run. The next run starts again from placement repair (``flow/resize.tcl`` now buffers the scan
 enable) and needs the clock fixes listed in r09 before hold repair can finish.

@@ -31,7 +31,7 @@ at 8.3 fF, followed by a root buffer and a leaf buffer that the tree builder put
 
 The launch side, a clone of the same bank with 1.3 fF on its output, reached its flops at 442 ps.
 So the spread that is left comes from the clones' own load and the two buffer levels behind each.
-We stopped the run in hold repair.
+The run was stopped in hold repair.
 
 Fix for the next run (r13): every gate and clone becomes ICGx3 (LVT), and the tree is built only
 from the two clock roots (``-clk_nets``), so that each clone drives its flops directly and the leaf

@@ -8,7 +8,7 @@ to 80 cycles of random inputs. Sign-off's RTL bench starts from zeros, where ``r
 first edge, and gatesim's random starts run on netlists, which have no assertions. No sign-off check
 therefore saw the problem.
 
-We ran the bench as sign-off builds it (``--x-initial unique``) at commit a23e3d8, with Verilator's
+The bench was run as sign-off builds it (``--x-initial unique``) at commit a23e3d8, with Verilator's
 ``+verilator+rand+reset+1`` (every bit at one) or ``+verilator+rand+reset+2`` (random) and
 ``+verilator+seed+N``. The first edge already fails::
 
@@ -39,7 +39,7 @@ earlier forms did not:
   ABC mapped 85,064 cells instead of 85,193.
 - The old processes kept, with the flag declared outside the guard, because sign-off's design check
   (``rtl/tool_switches``) rejects a guard that holds no assertion. The eight undriven flag wires alone
-  gave 85,110 cells. We did not trace which pass reorders the logic.
+  gave 85,110 cells. Which pass reorders the logic was not traced.
 
 The final form keeps each process as it was for synthesis. The ``if (!rst)`` branch is named
 ``checks``, and its guarded part declares the flag as a static variable, holds the gated assertions and
