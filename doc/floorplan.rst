@@ -32,7 +32,7 @@ utilization                 52.99% at the start, 56.5% routed    run r26
 
 The core is sized from the first synthesis (Saffron-DIR specification and plan, Floorplan). The
 scan-inserted netlist holds 13,451 um\ :sup:`2` of standard cells and the macros 19,999 um\ :sup:`2`,
-so 53% needs 63,114 um\ :sup:`2`. We round that to whole sites and rows at 1.6:1, which gives
+so 53% needs 63,114 um\ :sup:`2`. Rounded to whole sites and rows at 1.6:1, that gives
 317.844 x 198.72 um.
 
 The die width is a whole number of 0.192 um, 1,679 x 0.192 um (run r03), which leaves at least

@@ -46,8 +46,8 @@ write buffers. ``COLLECTORS`` is set at the first synthesis, within 16 to 32, to
 cells, and is 16 (run r01).
 
 The build came out far larger than planned. The flow synthesizes flat, to 85,193 cells at 16 collectors
-(runs r19 and r24), so its report has no count per unit. For the count per unit we ran the flow's
-synthesis steps on the same RTL with each unit kept as a module and its wrappers flattened into it
+(runs r19 and r24), so its report has no count per unit. For the count per unit, the flow's synthesis steps run
+on the same RTL with each unit kept as a module and its wrappers flattened into it
 (``make synth-units``, run r25-synth-units). No logic is optimized across a unit boundary there, so the
 total is 7.3% above the flat figure:
 
@@ -237,7 +237,7 @@ Throughput
 ----------
 
 The peak is four lookups a cycle, when the four ports address four different banks. For the sustained
-figure we modelled the scheduler as four ports with in-order heads and eight banks, on the workload of the
+figure the scheduler is modelled as four ports with in-order heads and eight banks, on the workload of the
 interface note (95% NOTE). Because each NOTE needs a write-back slot in its bank, lookups and write-backs
 compete for the single-port macros:
 
@@ -248,7 +248,7 @@ drop a write-back when the four-entry buffer is full         3.27               
 hold the lookup until the buffer has room                    2.72                0
 ===========================================================  ==================  ====================
 
-Holding falls short of the specification's 3.0, so we drop. Predictor updates are best effort and no
+Holding falls short of the specification's 3.0, so the slice drops. Predictor updates are best effort and no
 lookup waits for one. The workload keeps invalidations at 5%, about 0.16 a cycle, inside what even 16
 collectors carry, so that its figure measures the lookup path. The bench reports the drop share.
 
@@ -351,7 +351,7 @@ Floorplan
 ---------
 
 The outline is a 1.6:1 rectangle with the wide edges north and south, sized at RTL freeze for 53%
-starting utilization. We count utilization as the standard-cell area of the scan-inserted netlist plus
+starting utilization. Utilization counts the standard-cell area of the scan-inserted netlist plus
 the macro area, over the core area. With 20,000 um\ :sup:`2` of macros and about 8,000 um\ :sup:`2` of
 logic (55,000 cells before scan), the core needs 28,000 / 0.53 = 52,830 um\ :sup:`2`. At 1.6:1 that is a
 height of sqrt(52,830 / 1.6) = 181.7 um and a width of 290.7 um, so the trial core is 291 x 182 um. The arrangement is::
@@ -404,10 +404,10 @@ north and west bands grow with it. The frozen RTL (commit 77db24d) synthesizes t
 scan-inserted netlist holds about 13,468 um\ :sup:`2` and the core below starts at 52.99%: the outline
 stands as sized.
 
-The first synthesis came out far larger than the estimate (run r01), so we sized the outline from it
+The first synthesis came out far larger than the estimate (run r01), so the outline was sized from it
 before freeze (run r03). At 16 collectors the scan-inserted netlist holds 13,451 um\ :sup:`2` of
-standard cells, and with the macros the core needs 33,450 / 0.53 = 63,114 um\ :sup:`2`. We round the
-core to whole rows and sites:
+standard cells, and with the macros the core needs 33,450 / 0.53 = 63,114 um\ :sup:`2`, and the
+core is rounded to whole rows and sites:
 
 =====================  =====================  =====================
 outline                trial                  from the first synthesis
@@ -596,7 +596,7 @@ Risks
   one-hot hit vectors a cycle before they are counted.
 * The first synthesis gave 88,309 cells at 24 collectors (run r01), against about 55,000 planned. The issue
   unit's lane queues and S-stage selects and the banks' write buffers hold most of the excess, and no
-  collector count within 16 to 32 reaches 50,000. We chose 16, the nearest. The saturation run then
+  collector count within 16 to 32 reaches 50,000, and 16 is the nearest. The saturation run then
   carries 0.206 invalidating requests a cycle (run r23), short of the specification's 0.4 for 24.
 * The macro views are typical only. Timing through the macros is an estimate with a 10% derate.
 * Four lines, one from each LLC slice of the cluster, share each predictor entry because the slice
