@@ -1,8 +1,4 @@
 source flow/session.tcl
-load_stage 5_route electrical_placed
-set ::clock_tree_built 1
-read_mode func
-set block [ord::get_db_block]
 set out_dir [stage_dir 5_route]
 
 # CHANGED CELLS
@@ -14,6 +10,18 @@ close $count_file
 if {![string is integer -strict $changed_cells]} {
   error "electrical ECO: no count of changed cells in $out_dir/electrical_changes.txt"
 }
+
+# The repair's database was written after extraction, which drops the detailed router's patches. With
+# no change, the routed database itself is kept: in run r27 the repair's copy went on to the GDS
+# without 14 wires and vias, and with 26,846 V1 enclosure and 3,674 corner-spacing markers.
+if {$changed_cells > 0} {
+  load_stage 5_route electrical_placed
+} else {
+  load_stage 5_route
+}
+set ::clock_tree_built 1
+read_mode func
+set block [ord::get_db_block]
 
 # DETAILED ROUTING AND FILL
 # Routing around the existing wires did not fit this machine: with 19 changed cells the router's
