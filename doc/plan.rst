@@ -490,8 +490,8 @@ The register files were planned at 0.3 mW, but sign-off's power analysis gives t
 4.7 mW on the workload (run r17), the most power per area in the block, hence their denser macro grid.
 
 The standard-cell power comes from the activity of the workload run. The drop in the top's grid up to
-the block's pins adds to the block's own, so the block's 2% is its share of the chip's budget. Run r23
-gave 1.42% on VDD and 0.88% on VSS, both worst at the collectors' address register file.
+the block's pins adds to the block's own, so the block's 2% is its share of the chip's budget. Run r27
+gave 1.42% on VDD and 0.87% on VSS, both worst at the collectors' address register file.
 
 
 Protocol models
@@ -577,9 +577,9 @@ specification names are these:
 =====================================  ==============================  ================================
 figure                                 measured                        run
 =====================================  ==============================  ================================
-lookup latency, banks 0 to 7           8 cycles at every bank           r23, bench on RTL and on the
+lookup latency, banks 0 to 7           8 cycles at every bank           r27, bench on RTL and on the
                                                                         final netlist
-block shapes on reserved M7 tracks     none on any of 1,679 tracks      r23, routed design
+block shapes on reserved M7 tracks     none on any of 1,679 tracks      r27, routed design
 =====================================  ==============================  ================================
 
 

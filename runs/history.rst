@@ -5,8 +5,33 @@ The changes that moved the block from one sign-off run to the next, each with wh
 records in this folder give the tool's lines and the figures before and after.
 
 
+Since r26
+---------
+
+- The memories' clock pins have their own target, 50 ps at SS before the registers'. Each pin is moved
+  up the tree until it is early enough and then balanced with stages of its own. Hold buffers fell from
+  8,436 to 2,192 (1,871 after the tree, 230 in shift mode, 91 at global route) and the cells from
+  98,034 to 91,821 (r27a, r27). The own clock check holds the registers to the skew limit and the
+  memories within a lead of 100 ps.
+- Balancing stages smaller than BUFx8 drive only leaves within 10 um. Every clock pin passes sign-off's
+  60 ps slew limit in r27, against one pin at 67.3 ps in r26.
+- Global routing repairs slew at a 30% margin, and once more after the timing repairs. In r27 the
+  electrical ECO changed no cell, so the block was not routed a second time.
+- Where the electrical ECO changes nothing, the routed database goes on as it stands. The repair's own
+  copy, written after extraction, had lost the router's patches, and r27's first sign-off found 14
+  wires missing from the GDS and 26,846 V1 enclosure markers.
+
+
 Since r23
 ---------
+
+- The clock leaves are balanced to the 97th percentile after the late leaves' drivers are made larger,
+  and the balancing stages are sized to the target. ``clk`` skew at SS went from 64.84 to 49.25 ps
+  (r25, r26).
+- The scan chains are stitched again after the tree, in the order of a walk of the tree. Hold buffers
+  went from 13,733 to 8,436 (r26).
+- After the shift-mode swaps, the ECO times both modes again on the same parasitics and undoes a swap
+  that leaves negative slack in the other mode (r26).
 
 - The die is 322.368 x 201.48 um (64,951 um\ :sup:`2`), exactly 1.6:1, with the same core. The north
   margin is 0.6 um, and the west and south margins stay 2.16 um, where rows and M4 tracks line up.

@@ -27,3 +27,4 @@ r25a,a23e3d8,cts (flow of r23 on the 1.6:1 die),0.3,0,8.9,,,35834,"core leaves 4
 r25b,4a452b4,cts (larger late drivers, 97th percentile, sized stages, chains along the tree),0.05,0,8.8,,,35648,"leaves 486.4 to 508.4 ps at SS; 3,408 hold endpoints, 7,899 hold buffers; shift-mode hold and global route run on it as a smoke test of the stages' scripts; not detailed-routed"
 r26,e3e8ef5,make signoff (clean clone),5.9,0,1.9,0,0,35707,"SIGNOFF FAIL: 27 pass; clocks only: clock slew 67.3 ps at TT on one pin of 19,673 (a BUFx4 balancing stage); setup +5.9 ps, hold shift +1.87 ps at FF, func +7.36 ps at FF; IR 1.42%; 97.07 mW; 98,034 cells; own checks all pass, clk skew 49.25 ps at SS"
 r27a,517ba80,cts and global route (memory clock pins ahead of the registers; r26 placement),1.1,0,10.0,0,,35310,"memory clock pins 440.1 to 464.0 ps against register leaves 487.4 to 512.4 at SS; 1,827 hold endpoints and 1,871 hold buffers after the tree (7,899 in r26); 230 in shift mode, 91 at global route; slew repair at 30%: 186 buffers in 103 nets, none after the timing repairs; not detailed-routed"
+r27,3b87c7e,make signoff (clean clone of 517ba80; resumed from the electrical ECO at 00fcf66; sign-off at 3b87c7e),5.9,0,1.1,0,0,35310,"SIGNOFF PASS: 29 pass; clock slew 39.2 ps; setup +5.9 ps, hold shift +1.10 ps at FF, func +7.26 ps at FF; IR 1.42%; 97.15 mW; 91,821 cells; hold buffers 1,871 / 230 / 91; no second detailed route; own checks all pass, clk skew 51.22 ps at SS, memories 258.0 to 290.6 ps; first sign-off of the build failed DRC and LVS on router patches lost by the electrical ECO (fixed in 00fcf66)"
