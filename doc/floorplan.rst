@@ -27,7 +27,7 @@ die height                  201.48 um                            die width / 1.6
 die area                    64,951 um2
 margins                     west 2.16, south 2.16, east 2.364,   what the die leaves around the core
                             north 0.6 um
-utilization                 52.99% at the start, 56.5% routed    run r26
+utilization                 52.99% at the start, 55.9% routed    run r26 at the start, r27 routed
 ==========================  ===================================  =========================================
 
 The core is sized from the first synthesis (Saffron-DIR specification and plan, Floorplan). The
@@ -115,14 +115,14 @@ multicast handshake. It prints the worst latency of each bank.
 =====  ============  ==========================  ======
 bank   bench on RTL  bench on the final netlist  run
 =====  ============  ==========================  ======
-0      8 cycles      8 cycles                    r26
-1      8 cycles      8 cycles                    r26
-2      8 cycles      8 cycles                    r26
-3      8 cycles      8 cycles                    r26
-4      8 cycles      8 cycles                    r26
-5      8 cycles      8 cycles                    r26
-6      8 cycles      8 cycles                    r26
-7      8 cycles      8 cycles                    r26
+0      8 cycles      8 cycles                    r27
+1      8 cycles      8 cycles                    r27
+2      8 cycles      8 cycles                    r27
+3      8 cycles      8 cycles                    r27
+4      8 cycles      8 cycles                    r27
+5      8 cycles      8 cycles                    r27
+6      8 cycles      8 cycles                    r27
+7      8 cycles      8 cycles                    r27
 =====  ============  ==========================  ======
 
 The RTL figures are the bench's own lines. On the final netlist sign-off runs the bench from four
@@ -140,29 +140,31 @@ X1 runs from the scheduler's launch registers (``u_scheduler.g_launch[b].held_*`
 inverters to the first other cell. A net's wire includes its scan branch to the next flop of the chain,
 which is short because the chains are ordered by place.
 
-The farthest bank sets each stage: bank pair 3 for X1, at the east end of the array and farthest from
-the scheduler, and pair 0 for X2, at the west end and farthest from the issue unit east of centre.
+The table gives the farthest bank of each stage: bank pair 3 for X1, at the east end of the array and
+farthest from the scheduler, and pair 0 for X2, at the west end and farthest from the issue unit east
+of centre.
 
 =====  ============  ===========  ==========  ==================  ======
 stage  farthest      longest bit  wire of     worst setup slack   run
        bank          (um)         the bank    at SS (ps)
 =====  ============  ===========  ==========  ==================  ======
-X1     6 (pair 3)    244.8        10,986      +570.5              r26
-X2     0 (pair 0)    138.0        10,117      +735.7              r26
+X1     6 (pair 3)    244.8        10,803      +551.6              r27
+X2     0 (pair 0)    138.0        10,106      +698.6              r27
 =====  ============  ===========  ==========  ==================  ======
 
 The farthest bank is the one whose bits travel furthest on average. Bank 7, the other bank of pair 3,
-has the single longest X1 bit (298.8 um) and the worst X1 slack (+528.0 ps). The wire is that of the
-routed nets in run r26, read at SS with the run's SPEF. The worst path of X1 ends at bank 6's lookup
-clock gate enable and that of X2 at a capture clock gate of the issue unit. The block's worst setup
-path in run r26 was +5.9 ps at SS inside bank 1 (its merge register), so neither crossbar stage sets
-the block's slack.
+has the single longest X1 bit (298.8 um). The worst slack is not at the farthest bank in either stage.
+It is at bank 1 for X1 (+514.5 ps) and at bank 6 for X2 (+635.8 ps). The wire is that of the routed
+nets in run r27, read at SS with the run's SPEF. The worst path of X1 to bank 6 ends at its lookup
+clock gate enable and that of X2 from bank 0 at a capture clock gate of the issue unit. The block's
+worst setup path in run r27 was +5.9 ps at SS inside bank 0 (its merge register), so neither crossbar
+stage sets the block's slack.
 
 =====  =====================================================================================
-stage  share of the routed wire by layer over all eight banks (run r26)
+stage  share of the routed wire by layer over all eight banks (run r27)
 =====  =====================================================================================
-X1     M2 7.4%, M3 12.3%, M4 16.0%, M5 10.5%, M6 53.4%, M7 0.4%
-X2     M2 6.6%, M3 19.6%, M4 17.0%, M5 33.0%, M6 19.3%, M7 4.6%
+X1     M2 7.6%, M3 12.6%, M4 16.1%, M5 9.7%, M6 53.7%, M7 0.2%
+X2     M2 6.5%, M3 20.2%, M4 16.8%, M5 32.7%, M6 19.5%, M7 4.3%
 =====  =====================================================================================
 
 As planned, X1 runs east mostly on M6, and the bank results climb the channels on M5 before turning
@@ -175,14 +177,14 @@ Reserved M7 tracks
 =================================================  =================================  ==================
 figure                                             value                              run
 =================================================  =================================  ==================
-M7 tracks, pitch 0.064 um from x = 0.016 um        5,037                              r26
-reserved tracks (every third from the west edge)   1,679                              r26
-routing obstructions on reserved tracks            1,679, one a track                 r26
-block shapes on reserved tracks                    none                               r26 own check
-power straps on free tracks                        238 single-track straps, 119 VDD   r26
+M7 tracks, pitch 0.064 um from x = 0.016 um        5,037                              r27
+reserved tracks (every third from the west edge)   1,679                              r27
+routing obstructions on reserved tracks            1,679, one a track                 r27
+block shapes on reserved tracks                    none                               r27 own check
+power straps on free tracks                        238 single-track straps, 119 VDD   r27
                                                    and 119 VSS, 6.92% of the free
                                                    track length
-signal wire on free M7 tracks                      5,108 um on 156 tracks, 0.755% of  r26
+signal wire on free M7 tracks                      4,112 um on 117 tracks, 0.608% of  r27
                                                    the free track length
 =================================================  =================================  ==================
 
@@ -202,8 +204,8 @@ specification's figure, fed from the block's M9 supply pins.
 ======  ======  =====  ============================================  ======
 rail    drop    limit  worst place                                   run
 ======  ======  =====  ============================================  ======
-VDD     1.42%   2%     the collectors' address register file          r26
-VSS     0.87%   2%     the collectors' address register file          r26
+VDD     1.42%   2%     the collectors' address register file         r27
+VSS     0.87%   2%     the collectors' address register file         r27
 ======  ======  =====  ============================================  ======
 
 The address register file draws the most power per area in the block (4.7 mW on the workload, run

@@ -51,7 +51,7 @@ Power
 -----
 
 The block has one supply, VDD and VSS, and its supply pins are its M9 straps. There are no supply pins
-on other layers. The grid below them, as built on the clock-tree database of run r25a:
+on other layers. The grid below them, as built on the routed database of run r27:
 
 =====  =====  ======  ========  ========  ==========  =========================  ========================
 layer  net    straps  width     pitch     direction   centres                    extent
@@ -70,7 +70,7 @@ the abstract obstructs it over the grid's extent. Below M7 the grid has M5 and M
 and M2 rails on the rows, and M5 macro grids over the memories.
 
 The specification allows a static IR drop of 2% per rail, measured from the block's M9 pins with every
-macro active. Run r23 gave 1.42% on VDD and 0.88% on VSS, both worst at the collectors' address register
+macro active. Run r27 gave 1.42% on VDD and 0.87% on VSS, both worst at the collectors' address register
 file. The drop in the top's grid down to the block's pins adds to the block's own, so the top must
 budget its share on top of the block's drop.
 
@@ -97,15 +97,16 @@ clock against the block's insertion delay at the port registers:
 =====================================================  =====================================  ======
 figure                                                 value                                  run
 =====================================================  =====================================  ======
-``clk`` skew between the port registers (sign-off)     20.6 ps                                r23
-``clk`` insertion at every flop and memory, SS         278 to 343 ps                          r23
-``clk`` insertion at the port registers, SS            475.0 to 499.8 ps, mean 485.4 ps,      r25a
+``clk`` skew between the port registers (sign-off)     17.1 ps                                r27
+``clk`` insertion at every register, SS                289.2 to 340.4 ps                      r27
+``clk`` insertion at the memories, SS                  258.0 to 290.6 ps                      r27
+``clk`` insertion at the port registers, SS            456.4 to 485.6 ps, mean 471.9 ps,      r27
                                                        over 1,424 registers
-``cfg_clk`` insertion at the port registers, SS        484.0 to 488.0 ps over 32 registers    r25a
+``cfg_clk`` insertion at the port registers, SS        484.4 to 489.2 ps over 32 registers    r27
 =====================================================  =====================================  ======
 
-Run r25a's figures come from the clock-tree database with placement parasitics, before routing, and
-count the registers that a port reaches through buffers and inverters alone. The timing models carry
+The insertion figures at the port registers come from the routed database with its extracted
+parasitics, and count the registers that a port reaches through buffers and inverters alone. The timing models carry
 the insertion in their arcs.
 
 
@@ -130,7 +131,7 @@ data port
 
 The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. Every
 input goes straight into a register and every output comes straight from one, so a budget is not shared
-with logic inside the block. Sign-off's port-budget check passes on these in both modes (run r23).
+with logic inside the block. Sign-off's port-budget check passes on these in both modes (run r27).
 
 
 Resets
@@ -186,7 +187,7 @@ Scan
 ----
 
 The block has full scan in 16 chains, balanced to within one flop (1,229 or 1,230 flops each in run
-r23). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The six asynchronous flops of the reset
+r27). Chain i runs from ``scan_in[i]`` to ``scan_out[i]``. The six asynchronous flops of the reset
 synchronizers are the only flops left out.
 
 * ``test_mode`` at 1 selects ``scan_clk`` at every clock mux and makes both reset pins act directly.
@@ -203,7 +204,7 @@ inverted k - 1 times. A chain of odd length delivers the complement of what was 
 even length the true value. The chain file (``build/saffron_dir/6_final/scan_chains.txt``, written by
 the final stage) gives each chain as a header line with its ports, length and polarity, followed by its
 flops in order from ``scan_in``. The project's own shift simulation of the final netlist passes a
-pattern through every chain (run r23).
+pattern through every chain (run r27).
 
 Only shift is a timed test mode. A capture cycle (``scan_en`` at 0 with ``test_mode`` at 1) is not a
 mode of the constraints, so its hold between the register port's tree and the core's tree under one
@@ -252,19 +253,19 @@ Each view is read back once in a fresh session of its own tool by ``make read-ba
 both Liberty files, the netlist (linked against the kit), the SPEF on that netlist, each mode's SDC
 and the pin-order file against the placed pins in OpenROAD, and the GDS in KLayout in batch mode. The
 read-back fails on a missing view, a read error, a reserved M7 track under an obstruction, or a pin
-placed off the edge and layer of the pin-order file. On the views of run r26 every view read back:
+placed off the edge and layer of the pin-order file. On the views of run r27 every view read back:
 
 =========  ==================================================================================
-view       read back (run r26)
+view       read back (run r27)
 =========  ==================================================================================
 LEF        322.368 x 201.480 um, class BLOCK, 752 signal pins, VDD and VSS on M9, obstructions
            on M1 to M8, 0 of 1,679 reserved M7 tracks under an obstruction
 Liberty    slow and fast, cell ``saffron_dir``, 805 pins, clock pins ``cfg_clk`` and ``clk``
-netlist    261,126 instances with fill and taps, 22 macros, 752 ports
+netlist    254,311 instances with fill and taps, 22 macros, 752 ports
 SPEF       633 drivers without parasitics (constant and unloaded nets), none partial
 SDC        func: ``clk`` 1,250 ps and ``cfg_clk`` 10,000 ps; shift: ``scan_clk`` 10,000 ps
 pins       752 signal pins as in the pin-order file (north 286, south 122, west 344)
-GDS        322.368 x 201.480 um, 232 cells, 45 layers; the four memory cells have no shapes
+GDS        322.368 x 201.480 um, 235 cells, 45 layers; the four memory cells have no shapes
 =========  ==================================================================================
 
 Until the block is signed off, the README lists what is still open, and the views come from the best
