@@ -268,5 +268,6 @@ pins       752 signal pins as in the pin-order file (north 286, south 122, west 
 GDS        322.368 x 201.480 um, 235 cells, 45 layers; the four memory cells have no shapes
 =========  ==================================================================================
 
-Until the block is signed off, the README lists what is still open, and the views come from the best
-routed database.
+The views come from run r27, which passed sign-off and the release bars. The README lists what is
+still open, the collector carry rate among it, a target of the specification that no sign-off check
+judges.

@@ -98,5 +98,8 @@ collector carry rate                   0.206                   0.206 (RTL unchan
 Hold buffers fell from 13,733 (r23) to 2,192, under the half that was aimed at. The registers' skew
 rose by 2 ps, and 8.8 ps remain to the project's 60 ps at SS.
 
-Not run or still open: ``collector_carry_rate`` stands in ``signoff/pending``, so ``signoff run
---release`` cannot pass (its verdict is in the project overview). The RTL is unchanged.
+Still open: ``collector_carry_rate`` stands in ``signoff/pending``. ``signoff run
+signoff/saffron_dir.toml --release -j 12`` at 3b87c7e on this build gave ``SIGNOFF PASS
+saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults`` (record items 28 of 28):
+the row names a target of the specification that no sign-off check judges, and the release verdict
+does not count it. The RTL is unchanged.
