@@ -67,6 +67,75 @@ proc gating_cells {file} {
   return $::gating_cells($file)
 }
 
+# PARASITIC ANNOTATION
+# The drivers that the timer finds without parasitics and whose net reaches a load, from its own
+# annotation report. Unread input ports, tie cells and the tree's dummy loads drive no load and are
+# left unannotated by extraction; they do not count.
+proc unannotated_loaded_drivers {block} {
+  set file [file join [setting TMPDIR /tmp] annotation.[pid].txt]
+  sta::redirect_file_begin $file
+  report_parasitic_annotation -report_unannotated
+  sta::redirect_file_end
+  set handle [open $file]
+  set lines [split [read $handle] \n]
+  close $handle
+  file delete $file
+  # The report lists the unannotated drivers, then the partially annotated ones, each followed by
+  # its unannotated loads on lines indented one step further.
+  set section ""
+  set counts [dict create]
+  set listed [dict create unannotated 0 partial 0]
+  set drivers {}
+  foreach line $lines {
+    if {[regexp {^Found (\d+) (unannotated|partially unannotated) drivers\.$} $line -> count kind]} {
+      set section [expr {$kind eq "unannotated" ? "unannotated" : "partial"}]
+      dict set counts $section $count
+    } elseif {[regexp {^ (\S+)$} $line -> name] && $section ne ""} {
+      dict incr listed $section
+      lappend drivers $section $name
+    } elseif {[regexp {^  \S+$} $line] && $section eq "partial"} {
+      continue
+    } elseif {[string trim $line] ne ""} {
+      fail "cannot check: unparsed line of the parasitic annotation report: $line"
+    }
+  }
+  foreach section {unannotated partial} {
+    if {![dict exists $counts $section] || [dict get $counts $section] != [dict get $listed $section]} {
+      fail "cannot check: the parasitic annotation report's $section drivers do not add up"
+    }
+  }
+  set loaded {}
+  foreach {section name} $drivers {
+    # A partially annotated driver has a load without parasitics, and counts.
+    if {$section eq "partial"} {
+      lappend loaded $name
+      continue
+    }
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set bterm [$block findBTerm $name]
+      if {$bterm eq "NULL"} {
+        fail "cannot check: unannotated driver $name is no port of the block"
+      }
+      set net [$bterm getNet]
+    } else {
+      set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+      if {$inst eq "NULL"} {
+        fail "cannot check: unannotated driver $name is no pin of the block"
+      }
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      if {$iterm eq "NULL"} {
+        fail "cannot check: unannotated driver $name is no pin of the block"
+      }
+      set net [$iterm getNet]
+    }
+    if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend loaded $name
+    }
+  }
+  return $loaded
+}
+
 # CORNER MEASUREMENT
 # Pin arrivals are kept per pin over every loaded corner, so each corner is timed in a process of its own.
 proc measure_corner {corner} {
@@ -110,9 +179,22 @@ proc measure_corner {corner} {
   set_propagated_clock [all_clocks]
 
   # PARASITICS
+  # extract_parasitics alone annotates nothing for the timer: every arrival was then read without
+  # wires, about 150 ps early at SS. The extracted wires are written and read back, as the flow's
+  # stages do, and a routed design with any driver left unannotated cannot be checked.
   if {[routed $block]} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set spef [file join [setting TMPDIR /tmp] clock_tree_$corner.[pid].spef]
+    if {[catch {write_spef $spef} message] || [catch {read_spef -corner $corner $spef} message]} {
+      catch {file delete $spef}
+      fail "cannot check: extracted parasitics not written and read back at $corner: $message"
+    }
+    file delete $spef
+    set unannotated [unannotated_loaded_drivers $block]
+    if {[llength $unannotated] > 0} {
+      fail "cannot check: [llength $unannotated] loaded drivers without parasitics after extraction at $corner, [lindex $unannotated 0] among them"
+    }
   } else {
     estimate_parasitics -placement
   }

@@ -60,6 +60,14 @@ def open_session(design):
     elif routed:
         tcl(design, "define_process_corner -ext_model_index 0 X")
         tcl(design, "extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules")
+        # Extraction alone annotates nothing for the timer: the wires are written and read back.
+        with tempfile.NamedTemporaryFile(suffix=".spef", delete=False) as handle:
+            extracted = handle.name
+        try:
+            tcl(design, f"write_spef {extracted}")
+            tcl(design, f"read_spef {extracted}")
+        finally:
+            os.unlink(extracted)
         parasitics = "extracted in this session from the routed wires"
     else:
         tcl(design, "estimate_parasitics -placement")

@@ -197,6 +197,13 @@ def test_clock_tree_within_limits():
     assert status == 0 and verdict.startswith("CLOCK TREE PASS")
 
 
+# One clock wire routed, every other net bare: the design counts as routed, and extraction leaves
+# loaded drivers without parasitics, which the check must not read as wires of no delay.
+def test_clock_tree_routed_without_parasitics_fails():
+    status, verdict, _ = clock_tree("clk=200:400", "own_clock_routed_partial.def")
+    assert status == 1 and "cannot check: 9 loaded drivers without parasitics after extraction at SS" in verdict
+
+
 def test_clock_tree_skew_over_limit_fails():
     status, verdict, _ = clock_tree("clk=20:400")
     assert status == 1 and verdict.startswith("CLOCK TREE FAIL") and "clk skew" in verdict
