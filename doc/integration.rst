@@ -98,8 +98,8 @@ clock against the block's insertion delay at the port registers:
 figure                                                 value                                  run
 =====================================================  =====================================  ======
 ``clk`` skew between the port registers (sign-off)     17.1 ps                                r27
-``clk`` insertion at every register, SS                289.2 to 340.4 ps                      r27
-``clk`` insertion at the memories, SS                  258.0 to 290.6 ps                      r27
+``clk`` insertion at every register, SS                455.6 to 512.3 ps                      r28
+``clk`` insertion at the memories, SS                  414.4 to 447.1 ps                      r28
 ``clk`` insertion at the port registers, SS            456.4 to 485.6 ps, mean 471.9 ps,      r27
                                                        over 1,424 registers
 ``cfg_clk`` insertion at the port registers, SS        484.4 to 489.2 ps over 32 registers    r27
@@ -268,6 +268,7 @@ pins       752 signal pins as in the pin-order file (north 286, south 122, west 
 GDS        322.368 x 201.480 um, 235 cells, 45 layers; the four memory cells have no shapes
 =========  ==================================================================================
 
-The views come from run r27, which passed sign-off and the release bars. The README lists what is
+The views come from run r27, which passed sign-off and the release bars; run r28 rebuilt them
+unchanged. Clock insertion is over the project's own limit of 450 ps (README, Status). The README lists what is
 still open, the collector carry rate among it, a target of the specification that no sign-off check
 judges.

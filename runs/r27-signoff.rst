@@ -103,3 +103,11 @@ signoff/saffron_dir.toml --release -j 12`` at 3b87c7e on this build gave ``SIGNO
 saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults`` (record items 28 of 28):
 the row names a target of the specification that no sign-off check judges, and the release verdict
 does not count it. The RTL is unchanged.
+
+Erratum
+-------
+
+The own clock check's figures above (``clk`` 289.2 to 340.4 ps at SS, ``scan_clk`` skew 140.9 ps)
+were read without wires: the check's extraction annotated no net for the timer. The same tree, rebuilt
+exactly in run r28 and checked with the fixed check (0b4fd3c), gives ``clk`` 455.6 to 512.3 ps at SS
+(skew 56.70 ps), over the project's 450 ps insertion limit (``runs/r28-signoff.rst``).

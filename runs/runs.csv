@@ -28,3 +28,5 @@ r25b,4a452b4,cts (larger late drivers, 97th percentile, sized stages, chains alo
 r26,e3e8ef5,make signoff (clean clone),5.9,0,1.9,0,0,35707,"SIGNOFF FAIL: 27 pass; clocks only: clock slew 67.3 ps at TT on one pin of 19,673 (a BUFx4 balancing stage); setup +5.9 ps, hold shift +1.87 ps at FF, func +7.36 ps at FF; IR 1.42%; 97.07 mW; 98,034 cells; own checks all pass, clk skew 49.25 ps at SS"
 r27a,517ba80,cts and global route (memory clock pins ahead of the registers; r26 placement),1.1,0,10.0,0,,35310,"memory clock pins 440.1 to 464.0 ps against register leaves 487.4 to 512.4 at SS; 1,827 hold endpoints and 1,871 hold buffers after the tree (7,899 in r26); 230 in shift mode, 91 at global route; slew repair at 30%: 186 buffers in 103 nets, none after the timing repairs; not detailed-routed"
 r27,3b87c7e,make signoff (clean clone of 517ba80; resumed from the electrical ECO at 00fcf66; sign-off at 3b87c7e),5.9,0,1.1,0,0,35310,"SIGNOFF PASS: 29 pass; clock slew 39.2 ps; setup +5.9 ps, hold shift +1.10 ps at FF, func +7.26 ps at FF; IR 1.42%; 97.15 mW; 91,821 cells; hold buffers 1,871 / 230 / 91; no second detailed route; own checks all pass, clk skew 51.22 ps at SS, memories 258.0 to 290.6 ps; first sign-off of the build failed DRC and LVS on router patches lost by the electrical ECO (fixed in 00fcf66)"
+r28,cdc4693,make signoff (clean clone; one uninterrupted run),5.9,0,1.1,0,0,35310,"SIGNOFF PASS: 29 pass; figures equal to r27's; rebuilt passes; own checks printed PASS with the old clock check, which read arrivals without wires; with the fix (0b4fd3c) on this build: clk 455.6 to 512.3 ps at SS (skew 56.70), scan_clk up to 610.1 ps; OWN CHECKS FAIL: clock-tree-func clock-tree-shift on insertion; 2 h 37 min"
+r29a,0b4fd3c,cts trial (LVT AO22x2 clock muxes; sink clusters of 40 within 60 um; r28 placement),-65.7,,,,,,"H-tree three levels (103 clustered sinks against 1,039); leaves 344.2 to 536.0 ps before balancing, median 427.8 against 480.4; 465.2 to 841.5 ps after; memory clock pins up to 699.3 ps; not taken"

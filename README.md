@@ -15,33 +15,41 @@ integration notes. Runs, their records and the history of changes are in `runs/`
 
 ## Status
 
-**SIGNOFF PASS, with one target of the specification missed.** Run r27 began as a clean
-`make signoff THREADS=12` in a fresh clone of commit 517ba80 with an empty `build/`. Its first
-sign-off failed DRC and LVS, because the electrical ECO, having changed nothing, passed on a copy of
-the routed database that had lost the router's patches. After the fix (00fcf66) the build was resumed
-from the electrical ECO, the new Liberty views were committed (63fe15a) and a stale pending row was
-removed (3b87c7e). `make signoff` at 3b87c7e rebuilt no stage and gave `SIGNOFF PASS saffron_dir: 29
-passed` and `OWN CHECKS PASS` (record `runs/r27-signoff.rst`). One uninterrupted run from a clean
-checkout of 3b87c7e has not been made.
+**SIGNOFF PASS; the project's own clock-tree check fails on insertion delay, and one target of the
+specification is missed.** Run r28 is one uninterrupted `make signoff THREADS=12` in a fresh clone of
+commit cdc4693 with an empty `build/` (2 h 37 min). It gave `SIGNOFF PASS saffron_dir: 29 passed`,
+with the same figures as r27 to the last digit, and `rebuilt` found the committed views equal to the
+rebuilt ones (record `runs/r28-signoff.rst`). Its own checks printed `OWN CHECKS PASS`, but that
+clock check read every arrival without wires: its extraction annotated nothing for the timer. With
+the extracted wires read back (0b4fd3c), the own checks on r28's build give `OWN CHECKS FAIL:
+clock-tree-func clock-tree-shift`: `clk` reaches its registers at up to 512.3 ps at SS against the
+project's 450 ps, and `scan_clk` at 610.1 ps against 600. Skew passes (56.70 ps against 60). The
+block is therefore not closed by the project's own rule, which asks every own script to pass.
 
-Release 1.0 is commit 3b87c7e and the documents after it, with the views of r27 under `views/`.
-`signoff run signoff/saffron_dir.toml --release -j 12` at that commit on r27's build gave
+Release 1.0 is commit 3b87c7e and the documents after it, with the views of r27 (equal to r28's)
+under `views/`. `signoff run signoff/saffron_dir.toml --release -j 12` at 3b87c7e on r27's build gave
 `SIGNOFF PASS saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults`, with the
-record's 28 items passing. The collector row in `signoff/pending` names a target of the
-specification that no sign-off check judges, and the release verdict does not count it: the block is
-signed off, and the collector carry rate stays a missed target of the specification.
+record's 28 items passing. The rows in `signoff/pending` name targets that no sign-off check judges,
+and the release verdict does not count them. The release bars were not run again at the later
+commits, which change documents, the own clock check and the pending rows only.
 
-Closed in r27: setup and hold in both modes at every corner, clock slew and port-register skew,
+Closed in r28: setup and hold in both modes at every corner, clock slew and port-register skew,
 electrical, static IR drop, the RTL comparison, routing with every third M7 track kept free, DRC, LVS
 as far as the kit allows, equivalence, crossings, structure, the bench on RTL and on the final
 netlist, coverage and mutants, the grid, power, placement and macros, the committed views, and the own
-checks (clock trees with `clk` skew 51.22 ps at SS and the memories ahead of the registers, SLVT share,
-reserved tracks, the LEF abstract, the scan shift through all 16 chains, the four-state reset
-simulation). Both protocol models pass (run r25-model). Hold buffers fell from 13,733 (r23) to 2,192
-(1,871 after the tree, 230 in shift mode, 91 at global route), since the memories' clock pins now
-have their own target 50 ps ahead of the registers (runs r27a, r27).
+checks of SLVT share, reserved tracks, the LEF abstract, the scan shift through all 16 chains, the
+four-state reset simulation and the skew of every clock. Both protocol models pass (run r25-model).
+Hold buffers fell from 13,733 (r23) to 2,192 (1,871 after the tree, 230 in shift mode, 91 at global
+route), since the memories' clock pins have their own target ahead of the registers (runs r27a, r27).
 
-Open (row in `signoff/pending`):
+Open (rows in `signoff/pending`):
+- Clock insertion delay over the project's limits (r28, above). On the latest path 42 ps go to the
+  port wire from the south edge to the mux at the die's centre, 57 ps to the RVT AO22x1 clock mux,
+  about 290 ps to eight H-tree levels of BUFx12, and 95 ps to the leaf and two balancing stages. One
+  trial (r29a: larger sink clusters, LVT AO22x2 mux) cut the H-tree to three levels and the median
+  leaf from 480 to 428 ps, but the large clusters spread the leaves to 465 to 842 ps after balancing,
+  and it was not taken. Fewer levels with clusters of moderate size, the mux at the clock pin, and a
+  lower balancing target remain to be tried.
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24. A collector
   is held 76.50 cycles against the 66 derived, 6.23 of them in fallbacks that all follow a dropped
   bank training (run r24). Two changes measured outside the frozen RTL (branch
@@ -62,8 +70,12 @@ Weaknesses found along the way:
   `scan_in[3]`, whose input delay follows the registers' mean clock arrival. The ECO read it at
   -0.40 ps in functional mode and found no swap on its paths (`ECO unmet`); sign-off read +7.26 ps
   there. Both ECO passes take endpoints within a few ps.
-- The registers' skew of `clk` is 51.22 ps at SS against the project's 60 (r27), and `scan_clk`'s
-  140.9 ps against 150. The memories lead the earliest register by 31 ps at SS.
+- The registers' skew of `clk` is 56.70 ps at SS against the project's 60 (r28, with wires), and
+  the same for `scan_clk`. The memories lead the earliest register by 41 ps at SS.
+- Every own clock-check figure up to r28's `make signoff` was read without wires (289.2 to 340.4 ps
+  at SS where the wires give 455.6 to 512.3 ps), and the check passed on that. The records of r23 to
+  r27 keep those figures as they were printed; the fix and its test on a partly routed case came in
+  0b4fd3c.
 - The shift-mode hold swaps are still chosen on the functional slack written before them (40 ps
   floor). The check of both modes afterwards (`flow/eco_modes.tcl`) undoes a harmful one, but repairs
   nothing, so an undone swap can leave the miss that it was made for. Such misses are listed as
@@ -87,42 +99,39 @@ Weaknesses found along the way:
 - The GDS holds the 22 memories as empty cells, because the kit's fake memories have no layout.
 - The hand-off SDC files source the common file by its repository path and the sign-off command's
   `sdc.tcl`, so they are read from the repository's root on a machine with that command.
-- The own clock check reads `clk` at the registers 289.2 to 340.4 ps at SS, while the floorplan
-  figures put the port registers at 456.4 to 485.6 ps and sign-off's port-skew item at a mean of
-  442.8 ps, the farthest at 425.7 ps (r27). The three measure from different reference points, and
-  the difference has not been traced; each check's own limit is met.
 - Only shift is a timed test mode. A capture cycle under `scan_clk` is not constrained.
 
 ## Targets against measured results
 
-Figures from run r27 (record `runs/r27-signoff.rst`; build from a clean clone of 517ba80, resumed from
-the electrical ECO at 00fcf66, sign-off at 3b87c7e) unless another run is named.
+Figures from run r28 (record `runs/r28-signoff.rst`: one `make signoff` from a clean clone of cdc4693;
+its figures equal r27's) unless another run is named. The own clock check's figures come from the
+fixed check (0b4fd3c) on r28's build.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +5.9 ps worst over both modes and every corner (bank 0, merge_valid); -22.0 ps before the 30 functional threshold swaps | r27 | closed |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +19.4 ps (SS), +1.10 ps (FF); functional +24.6 ps (SS), +7.26 ps (FF) | r27 | closed |
-| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r27 | closed |
-| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 17.1 ps at most | r27 | closed |
-| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r27 own checks | closed |
-| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r27 bench | closed |
-| peak lookups per cycle | at least 4.0 | 4.000 | r27 bench | closed |
-| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r27 bench | closed |
-| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r27 bench | missed, see below |
-| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 91,821 placed with tree, repair and hold buffers (2,192 hold buffers) | r27 | over the estimate, within the limit |
-| SLVT share | at most 28% | 8.72% of the final cells | r27 own checks | closed |
-| outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 55.9% routed | r27 | closed |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, one detailed route, DRC deck passes | r27 | closed |
-| reserved M7 tracks | no block wire on any, open in the abstract | no shape on any of 1,679 reserved tracks; the LEF leaves all 1,679 open | r27 own checks | closed |
-| static IR drop per rail | at most 2% | 1.42% on VDD (9.9 mV), 0.87% on VSS | r27 | closed |
-| clock slew | sign-off's 60 ps | 39.2 ps at TT, worst of 19,673 pins | r27 | closed |
-| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | sign-off's electrical check passes every item | r27 | closed |
-| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps, memories at most 100 ps ahead) | own limits | clk registers: 289.2 to 340.4 ps at SS (skew 51.22 ps) and 166.8 to 197.4 ps at FF (30.64 ps), memories 258.0 to 290.6 ps at SS; scan_clk: 314.5 to 455.4 ps at SS (140.9 ps) | r27 own checks | closed |
-| power on the workload | reported | 97.15 mW | r27 | reported |
-| coverage | 90% lines and branches | passes (99.39% lines, 96.64% branches) | r27 | closed |
-| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r27 | closed |
-| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes, 76 of 61,711 compare points by 20,000 random cycles | r27 | closed |
-| sign-off | SIGNOFF PASS | SIGNOFF PASS: 29 checks pass, own checks pass | r27 | closed |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +5.9 ps worst over both modes and every corner (bank 0, merge_valid); -22.0 ps before the 30 functional threshold swaps | r28 | closed |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +19.4 ps (SS), +1.10 ps (FF); functional +24.6 ps (SS), +7.26 ps (FF) | r28 | closed |
+| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r28 | closed |
+| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 17.1 ps at most | r28 | closed |
+| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r28 own checks | closed |
+| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r28 bench | closed |
+| peak lookups per cycle | at least 4.0 | 4.000 | r28 bench | closed |
+| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r28 bench | closed |
+| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r28 bench | missed, see below |
+| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 91,821 placed with tree, repair and hold buffers (2,192 hold buffers) | r28 | over the estimate, within the limit |
+| SLVT share | at most 28% | 8.72% of the final cells | r28 own checks | closed |
+| outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 55.9% routed | r28 | closed |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, one detailed route, DRC deck passes | r28 | closed |
+| reserved M7 tracks | no block wire on any, open in the abstract | no shape on any of 1,679 reserved tracks; the LEF leaves all 1,679 open | r28 own checks | closed |
+| static IR drop per rail | at most 2% | 1.42% on VDD (9.9 mV), 0.87% on VSS | r28 | closed |
+| clock slew | sign-off's 60 ps | 39.2 ps at TT, worst of 19,673 pins | r28 | closed |
+| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | sign-off's electrical check passes every item | r28 | closed |
+| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps, memories at most 100 ps ahead) | own limits | clk registers: 455.6 to 512.3 ps at SS (skew 56.70 ps) and 266.4 to 312.8 ps at FF (46.39 ps), memories 414.4 to 447.1 ps at SS; scan_clk: 553.4 to 610.1 ps at SS (56.70 ps); `OWN CHECKS FAIL: clock-tree-func clock-tree-shift` on insertion | r28 build, own checks at 0b4fd3c | open |
+| power on the workload | reported | 97.15 mW | r28 | reported |
+| coverage | 90% lines and branches | passes (99.39% lines, 96.64% branches) | r28 | closed |
+| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r28 | closed |
+| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes, 76 of 61,711 compare points by 20,000 random cycles | r28 | closed |
+| sign-off | SIGNOFF PASS, and every own script passes | SIGNOFF PASS: 29 checks pass; own checks fail on clock insertion | r28 | open (own clock checks) |
 | release bars | `signoff run --release` passes | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, levels, faults | r27 build at 3b87c7e | closed |
 
 The collector count was set by the rule of the plan: the value within 16 to 32 that comes nearest
