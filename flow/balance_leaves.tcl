@@ -423,3 +423,52 @@ proc tune_balance_stages {root_inst root_pin target} {
   puts [format "balancing stages resized: %d; register leaves %.1f to %.1f ps, 1%% and 99%% at %.1f and %.1f" $resized \
     [lindex $final 0] [lindex $final end] [lindex $final [expr {$count / 100}]] [lindex $final [expr {$count * 99 / 100}]]]
 }
+
+# TREE STAGES AND CLOCK MUXES IN SLVT
+# Every buffer that the tree builder placed below a clock mux takes the SLVT cell of its size, and the
+# mux the SLVT AO22x2. Balancing stages (clock_balance_buf*) and clock gates keep their cells. Returns
+# the number of buffers swapped.
+proc swap_tree_to_slvt {muxes} {
+  set block [ord::get_db_block]
+  set swapped 0
+  foreach mux $muxes {
+    set mux_inst [$block findInst $mux]
+    if {$mux_inst eq "NULL"} {
+      error "tree swap: no clock mux $mux"
+    }
+    foreach net [tree_nets [[$mux_inst findITerm Y] getNet]] {
+      set driver [net_driver $net]
+      if {$driver eq "" || [string match clock_balance_buf* [$driver getName]]} {
+        continue
+      }
+      if {[regexp {^(BUFx\w+)_ASAP7_75t_L$} [[$driver getMaster] getName] -> size]} {
+        $driver swapMaster [[ord::get_db] findMaster ${size}_ASAP7_75t_SL]
+        incr swapped
+      }
+    }
+    $mux_inst swapMaster [[ord::get_db] findMaster AO22x2_ASAP7_75t_SL]
+  }
+  return $swapped
+}
+
+# The balancing percentile of the register leaves' arrivals below a clock mux, as it stands; no stage
+# is added.
+proc leaf_target {root_inst root_pin} {
+  global balance_percentile
+  set inst [[ord::get_db_block] findInst $root_inst]
+  set arrivals {}
+  foreach group [leaf_groups [clock_leaf_nets [[$inst findITerm $root_pin] getNet]]] {
+    if {[lindex $group 2] == 0.0} {
+      lappend arrivals [leaf_arrival [lindex $group 1]]
+    }
+  }
+  if {![llength $arrivals]} {
+    error "leaf target: no register leaf below $root_inst/$root_pin"
+  }
+  set sorted [lsort -real $arrivals]
+  set count [llength $sorted]
+  set target [lindex $sorted [expr {int($balance_percentile * ($count - 1))}]]
+  puts [format "leaf target: %d leaves, register arrival %.1f to %.1f ps, median %.1f, target %.1f" \
+    $count [lindex $sorted 0] [lindex $sorted end] [lindex $sorted [expr {$count / 2}]] $target]
+  return $target
+}

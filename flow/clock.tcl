@@ -113,6 +113,23 @@ source flow/balance_leaves.tcl
 save_stage 4_cts unbalanced
 speed_up_late_leaves u_core_clock_mux.u_cell Y $balance_percentile
 set core_target [balance_core_leaves u_core_clock_mux.u_cell Y]
+# With LVT tree buffers the latest register read 512.3 ps at SS against the project's 450 ps: 57 ps
+# in the RVT AO22x1 core clock mux, about 290 ps in eight H-tree levels of BUFx12 and the rest in the
+# port wire, the leaf buffer and two balancing stages (run r28, own clock check with extracted wires).
+# The tree's own buffers and both muxes are therefore made SLVT, once the memories' pins have been
+# lifted and the leaves balanced on the LVT tree. On run r28's routed wires this swap (1,270 buffers)
+# moved the core clock's leaves from 457.0-512.3 to 377.8-428.5 ps at SS and scan_clk's latest
+# register from 610.1 to 532.8 ps. Swapped before the memories' pins were lifted (trial tree r30a),
+# the faster levels needed up to three lifts per pin, which put two memory pins and 160 um of wire on
+# one level-3 net, and 2,615 leaves spread to 405-591 ps. After the swap the leaves lie within 30 ps
+# of one another on the estimate, so no stage is added: the target becomes the percentile of the new
+# arrivals, the existing stages are sized to it below, and the register clock's leaves are balanced
+# to it. Balanced again with stages, the core leaves took 1,500 more stages in one pass, each later
+# than the target by its own delay (trial tree r30b).
+set slvt_stages [swap_tree_to_slvt {u_core_clock_mux.u_cell u_register_clock_mux.u_cell}]
+puts "clock tree: $slvt_stages tree buffers and 2 clock muxes swapped to SLVT"
+estimate_parasitics -placement
+set core_target [leaf_target u_core_clock_mux.u_cell Y]
 # In shift mode scan_clk drives both trees and the chains run from register-port flops into core
 # flops, which missed hold by 350 ps with the register tree 300 ps ahead (run r16). The register
 # clock's leaves are therefore brought to the core clock's target too.
