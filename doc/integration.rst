@@ -97,12 +97,12 @@ clock against the block's insertion delay at the port registers:
 =====================================================  =====================================  ======
 figure                                                 value                                  run
 =====================================================  =====================================  ======
-``clk`` skew between the port registers (sign-off)     17.1 ps                                r27
-``clk`` insertion at every register, SS                455.6 to 512.3 ps                      r28
-``clk`` insertion at the memories, SS                  414.4 to 447.1 ps                      r28
-``clk`` insertion at the port registers, SS            456.4 to 485.6 ps, mean 471.9 ps,      r27
+``clk`` skew between the port registers (sign-off)     16.9 ps                                r30
+``clk`` insertion at every register, SS                374.8 to 419.5 ps                      r30
+``clk`` insertion at the memories, SS                  350.3 to 373.1 ps                      r30
+``clk`` insertion at the port registers, SS            377.7 to 406.2 ps, mean 389.9 ps,      r30
                                                        over 1,424 registers
-``cfg_clk`` insertion at the port registers, SS        484.4 to 489.2 ps over 32 registers    r27
+``cfg_clk`` insertion at the port registers, SS        406.9 to 410.7 ps over 32 registers    r30
 =====================================================  =====================================  ======
 
 The insertion figures at the port registers come from the routed database with its extracted
@@ -253,22 +253,23 @@ Each view is read back once in a fresh session of its own tool by ``make read-ba
 both Liberty files, the netlist (linked against the kit), the SPEF on that netlist, each mode's SDC
 and the pin-order file against the placed pins in OpenROAD, and the GDS in KLayout in batch mode. The
 read-back fails on a missing view, a read error, a reserved M7 track under an obstruction, or a pin
-placed off the edge and layer of the pin-order file. On the views of run r27 every view read back:
+placed off the edge and layer of the pin-order file. On the views of run r30 every view read back:
 
 =========  ==================================================================================
-view       read back (run r27)
+view       read back (run r30)
 =========  ==================================================================================
 LEF        322.368 x 201.480 um, class BLOCK, 752 signal pins, VDD and VSS on M9, obstructions
            on M1 to M8, 0 of 1,679 reserved M7 tracks under an obstruction
 Liberty    slow and fast, cell ``saffron_dir``, 805 pins, clock pins ``cfg_clk`` and ``clk``
-netlist    254,311 instances with fill and taps, 22 macros, 752 ports
+netlist    254,320 instances with fill and taps, 22 macros, 752 ports
 SPEF       633 drivers without parasitics (constant and unloaded nets), none partial
 SDC        func: ``clk`` 1,250 ps and ``cfg_clk`` 10,000 ps; shift: ``scan_clk`` 10,000 ps
 pins       752 signal pins as in the pin-order file (north 286, south 122, west 344)
-GDS        322.368 x 201.480 um, 235 cells, 45 layers; the four memory cells have no shapes
+GDS        322.368 x 201.480 um, 234 cells, 45 layers; the four memory cells have no shapes
 =========  ==================================================================================
 
-The views come from run r27, which passed sign-off and the release bars; run r28 rebuilt them
-unchanged. Clock insertion is over the project's own limit of 450 ps (README, Status). The README lists what is
+The views come from run r30 (release 1.1), whose build passed the release bars at a2d67f6; its
+clock tree is SLVT, and the timing models carry its insertion. Clock skew and insertion are within the
+project's own limits (README, Status). The README lists what is
 still open, the collector carry rate among it, a target of the specification that no sign-off check
 judges.

@@ -329,6 +329,20 @@ is then moved up the tree, one buffer at a time, until it is early enough, and b
 with stages of its own. On the placement of r26 this left the 24 pins 440 to 464 ps at SS against
 registers at 487 to 512 ps, and 1,871 hold buffers after the tree (trial tree r27a).
 
+The tree builder's buffers and the two clock muxes are SLVT. With LVT buffers and the RVT AO22x1 mux
+of the RTL's wrapper, ``clk`` reached its latest register 512.3 ps after its pin at SS against the
+450 ps limit below: about 290 ps in eight H-tree levels of BUFx12, 57 ps in the mux, 42 ps on the port
+wire from the south edge to the mux at the die's centre, and 95 ps in the leaf and two balancing
+stages (run r28). The flow swaps each of the 1,270 builder buffers to the SLVT cell of its size, and
+each mux to the SLVT AO22x2, once the memories' pins have been lifted and the leaves balanced on the
+LVT tree, and then sizes the balancing stages to the percentile of the new arrivals. The balancing
+stages stay LVT, since they are there to add delay. The swap keeps the tree's topology. In run r30
+``clk`` reached its registers at 374.8 to 419.5 ps at SS (skew 44.7 ps) and ``scan_clk`` at up to
+507.5 ps, with 9,264 SLVT cells (10.11%, limit 28%) against r28's 8,004, and 98.25 mW on the
+workload against 97.15 mW. Swapped before the lifts, the faster levels needed up to three lifts per
+memory pin, two memory pins and 160 um of wire came onto one level-3 net, and the leaves spread to
+405 to 591 ps (trial tree r30a).
+
 The project's own limits on the trees are measured at the clock pins of flops, latches and macros, the
 gates' pins left out. Skew is the spread of the late arrivals at each corner, since the derate between
 early and late paths is the timing checks' margin and not the tree's. Where a clock has a memory lead,

@@ -5,6 +5,19 @@ The changes that moved the block from one sign-off run to the next, each with wh
 records in this folder give the tool's lines and the figures before and after.
 
 
+Since r28
+---------
+
+- The own clock check reads the extracted wires back before timing (0b4fd3c). Before that it read
+  every arrival without wires, and r28's ``clk`` read 289.2 to 340.4 ps at SS where the wires give
+  455.6 to 512.3 ps, over the project's 450 ps.
+- The tree builder's 1,270 buffers and both clock muxes are SLVT, swapped once the memories' pins are
+  lifted and the leaves balanced on the LVT tree, and the balancing stages are sized to the new
+  arrivals. ``clk`` went from 455.6-512.3 to 374.8-419.5 ps at SS (skew 56.70 to 44.70 ps) and
+  ``scan_clk`` from 610.1 to 507.5 ps at its latest; shift hold at FF from +1.10 to +4.66 ps; SLVT
+  cells from 8,004 to 9,264; power on the workload from 97.15 to 98.25 mW (r30; trials r30a, r30b).
+
+
 Since r26
 ---------
 

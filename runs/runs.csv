@@ -30,3 +30,6 @@ r27a,517ba80,cts and global route (memory clock pins ahead of the registers; r26
 r27,3b87c7e,make signoff (clean clone of 517ba80; resumed from the electrical ECO at 00fcf66; sign-off at 3b87c7e),5.9,0,1.1,0,0,35310,"SIGNOFF PASS: 29 pass; clock slew 39.2 ps; setup +5.9 ps, hold shift +1.10 ps at FF, func +7.26 ps at FF; IR 1.42%; 97.15 mW; 91,821 cells; hold buffers 1,871 / 230 / 91; no second detailed route; own checks all pass, clk skew 51.22 ps at SS, memories 258.0 to 290.6 ps; first sign-off of the build failed DRC and LVS on router patches lost by the electrical ECO (fixed in 00fcf66)"
 r28,cdc4693,make signoff (clean clone; one uninterrupted run),5.9,0,1.1,0,0,35310,"SIGNOFF PASS: 29 pass; figures equal to r27's; rebuilt passes; own checks printed PASS with the old clock check, which read arrivals without wires; with the fix (0b4fd3c) on this build: clk 455.6 to 512.3 ps at SS (skew 56.70), scan_clk up to 610.1 ps; OWN CHECKS FAIL: clock-tree-func clock-tree-shift on insertion; 2 h 37 min"
 r29a,0b4fd3c,cts trial (LVT AO22x2 clock muxes; sink clusters of 40 within 60 um; r28 placement),-65.7,,,,,,"H-tree three levels (103 clustered sinks against 1,039); leaves 344.2 to 536.0 ps before balancing, median 427.8 against 480.4; 465.2 to 841.5 ps after; memory clock pins up to 699.3 ps; not taken"
+r30a,ed5a547,cts trial (builder buffers and clock muxes swapped to SLVT before the memory pins were lifted; r28 placement),-96.8,,,,,,"leaves 351.8 to 425.5 ps before balancing, target 417.7; 55 memory-pin lifts put two memory pins and 160 um of wire on one level-3 net; leaves 405.2 to 590.7 ps after balancing; stopped in the repair after the tree; not taken"
+r30b,ed5a547,cts trial (swap after lifting and balancing on the LVT tree, then balanced again with stages; r28 placement),,,,,,,"after the swap leaves 403.5 to 433.0 ps on the estimate, target 429.2; the second balancing added 1,500 stages in its first pass, each later than the target by its own delay; stopped; replaced by sizing the existing stages only (1ab1668)"
+r30,1ab1668,make signoff (clean clone; one uninterrupted run; release bars at a2d67f6 on its build),7.1,0,4.7,0,0,35255,"SIGNOFF FAIL on rebuilt only (committed views were r27's; 27 pass); views committed at a2d67f6; SLVT tree buffers and clock muxes: clk 374.8 to 419.5 ps at SS (skew 44.70), scan_clk up to 507.5 ps; OWN CHECKS PASS; hold buffers 1,827 / 182 / 80; 91,667 cells, SLVT 10.11%; 98.25 mW; -43.5 ps before 53 threshold swaps; 2 h 40 min"

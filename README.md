@@ -7,7 +7,7 @@ that set over two multicast lanes, counts the acks that say "was a sharer", and 
 agents it did not target when the count falls short. A wrong prediction costs a broadcast, never a
 wrong result. The block is one flat level, `saffron_dir`, with 22 SRAM macros.
 
-![Routed design of run r27 by unit (flow/picture_units.py, no wires): port slices and coarse tables west, the eight bank pairs with vectors north and tags south, collectors and issue unit in the north band](runs/r27-units.png)
+![Routed design of run r30 by unit (flow/picture_units.py, no wires): port slices and coarse tables west, the eight bank pairs with vectors north and tags south, collectors and issue unit in the north band](runs/r30-units.png)
 
 The specification is in `doc/`: the plan with floorplan and clocking, the interface of ports and
 registers, the floorplan note with the measured figures of the layout, the design review and the
@@ -15,41 +15,35 @@ integration notes. Runs, their records and the history of changes are in `runs/`
 
 ## Status
 
-**SIGNOFF PASS; the project's own clock-tree check fails on insertion delay, and one target of the
-specification is missed.** Run r28 is one uninterrupted `make signoff THREADS=12` in a fresh clone of
-commit cdc4693 with an empty `build/` (2 h 37 min). It gave `SIGNOFF PASS saffron_dir: 29 passed`,
-with the same figures as r27 to the last digit, and `rebuilt` found the committed views equal to the
-rebuilt ones (record `runs/r28-signoff.rst`). Its own checks printed `OWN CHECKS PASS`, but that
-clock check read every arrival without wires: its extraction annotated nothing for the timer. With
-the extracted wires read back (0b4fd3c), the own checks on r28's build give `OWN CHECKS FAIL:
-clock-tree-func clock-tree-shift`: `clk` reaches its registers at up to 512.3 ps at SS against the
-project's 450 ps, and `scan_clk` at 610.1 ps against 600. Skew passes (56.70 ps against 60). The
-block is therefore not closed by the project's own rule, which asks every own script to pass.
+**Sign-off passes and every own script passes; one target of the specification is missed.** Run r30
+is one uninterrupted `make signoff THREADS=12` in a fresh clone of commit 1ab1668 with an empty
+`build/` (2 h 40 min), with the clock tree's buffers and clock muxes in SLVT (record
+`runs/r30-signoff.rst`). It gave `SIGNOFF FAIL saffron_dir (not signed off): 27 passed; failed:
+rebuilt`: every check passed except the comparison of the committed views, which were still r27's
+timing models while the faster tree moved every port arc. Its own checks printed `OWN CHECKS PASS`:
+`clk` reaches its registers at 374.8 to 419.5 ps at SS (skew 44.70 ps; limits 450 and 60 ps) and
+`scan_clk` at up to 507.5 ps (limit 600). The views of r30 were then committed (a2d67f6), and
+`signoff run signoff/saffron_dir.toml --release -j 12` on r30's build, in a checkout of a2d67f6
+with the records committed after it already in place (`runs/signoff.csv` with r30's figures among
+them), gave `SIGNOFF PASS saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults`,
+with `lock`, `rebuilt` and the record's 28 items passing (tool's lines in `runs/r30-release.txt`).
 
-Release 1.0 is commit 3b87c7e and the documents after it, with the views of r27 (equal to r28's)
-under `views/`. `signoff run signoff/saffron_dir.toml --release -j 12` at 3b87c7e on r27's build gave
-`SIGNOFF PASS saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults`, with the
-record's 28 items passing. The rows in `signoff/pending` name targets that no sign-off check judges,
-and the release verdict does not count them. The release bars were not run again at the later
-commits, which change documents, the own clock check and the pending rows only.
+Release 1.1 is commit a2d67f6 and the documents after it, with the views of r30 under `views/`. No
+second uninterrupted `make signoff` was run at a2d67f6; the release bars reused r30's build, whose
+stages have the same inputs by content. The row in `signoff/pending` names a target that no
+sign-off check judges, and the release verdict does not count it.
 
-Closed in r28: setup and hold in both modes at every corner, clock slew and port-register skew,
+Closed in r30: setup and hold in both modes at every corner, clock slew and port-register skew,
 electrical, static IR drop, the RTL comparison, routing with every third M7 track kept free, DRC, LVS
 as far as the kit allows, equivalence, crossings, structure, the bench on RTL and on the final
-netlist, coverage and mutants, the grid, power, placement and macros, the committed views, and the own
-checks of SLVT share, reserved tracks, the LEF abstract, the scan shift through all 16 chains, the
-four-state reset simulation and the skew of every clock. Both protocol models pass (run r25-model).
-Hold buffers fell from 13,733 (r23) to 2,192 (1,871 after the tree, 230 in shift mode, 91 at global
-route), since the memories' clock pins have their own target ahead of the registers (runs r27a, r27).
+netlist, coverage and mutants, the grid, power, placement and macros, and the own checks of SLVT
+share, reserved tracks, the LEF abstract, the scan shift through all 16 chains, the four-state reset
+simulation, and the skew and insertion delay of every clock. Both protocol models pass (run
+r25-model). Hold buffers fell from 13,733 (r23) to 2,089 (1,827 after the tree, 182 in shift mode,
+80 at global route), since the memories' clock pins have their own target ahead of the registers
+(runs r27a, r27, r30).
 
 Open (rows in `signoff/pending`):
-- Clock insertion delay over the project's limits (r28, above). On the latest path 42 ps go to the
-  port wire from the south edge to the mux at the die's centre, 57 ps to the RVT AO22x1 clock mux,
-  about 290 ps to eight H-tree levels of BUFx12, and 95 ps to the leaf and two balancing stages. One
-  trial (r29a: larger sink clusters, LVT AO22x2 mux) cut the H-tree to three levels and the median
-  leaf from 480 to 428 ps, but the large clusters spread the leaves to 465 to 842 ps after balancing,
-  and it was not taken. Fewer levels with clusters of moderate size, the mux at the clock pin, and a
-  lower balancing target remain to be tried.
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24. A collector
   is held 76.50 cycles against the 66 derived, 6.23 of them in fallbacks that all follow a dropped
   bank training (run r24). Two changes measured outside the frozen RTL (branch
@@ -66,12 +60,17 @@ Weaknesses found along the way:
   their clock domain (r25-assertions). The closed gate is reached only from a random start, which
   sign-off's RTL bench does not use, so sign-off's branch coverage misses those eight branches
   (96.64% against 99.04%).
-- Hold margins are thin: shift mode +1.10 ps at FF (r27), at the first flop of chain 3 behind
-  `scan_in[3]`, whose input delay follows the registers' mean clock arrival. The ECO read it at
-  -0.40 ps in functional mode and found no swap on its paths (`ECO unmet`); sign-off read +7.26 ps
-  there. Both ECO passes take endpoints within a few ps.
-- The registers' skew of `clk` is 56.70 ps at SS against the project's 60 (r28, with wires), and
-  the same for `scan_clk`. The memories lead the earliest register by 41 ps at SS.
+- Hold margins are thin: shift mode +4.66 ps at FF (r30; +1.10 ps in r27 and r28), at
+  `u_scheduler.g_launch[6].held_requester[5]` behind `scan_in[4]`, whose input delay follows the
+  registers' mean clock arrival; functional +8.04 ps at FF. Both ECO passes take endpoints within a
+  few ps.
+- Setup before the threshold swaps was -43.5 ps in r30 against -22.0 ps in r28, and the ECO needed
+  53 swaps against 30. The setup repair at global route ended at +1.4 ps, and the incremental route
+  after the hold repair left -24.7 ps on a bank's merge register (r28: +1.1 ps). The cause of that
+  drop was not traced.
+- The SLVT clock tree (r30) adds 1,260 SLVT cells and 1.1 mW on the workload. Its stages were sized
+  to the 97th percentile of the leaves after the swap, so the latest leaf (419.5 ps routed) sets the
+  insertion, 30.5 ps within the limit. The memories lead the earliest register by 24 ps at SS.
 - Every own clock-check figure up to r28's `make signoff` was read without wires (289.2 to 340.4 ps
   at SS where the wires give 455.6 to 512.3 ps), and the check passed on that. The records of r23 to
   r27 keep those figures as they were printed; the fix and its test on a partly routed case came in
@@ -86,8 +85,9 @@ Weaknesses found along the way:
   switch empties.
 - Any cell that the electrical ECO changes costs a full detailed route (about 50 minutes at 12
   threads): routing around the existing wires did not fit in this machine's memory. With the 30%
-  margin and the second slew repair at global route, r27 needed none; one net was still read over the
-  ECO's 5% margin, which the repair left as it was, and sign-off's electrical check passes it.
+  margin and the second slew repair at global route, r27, r28 and r30 needed none; in r27 one net
+  was still read over the ECO's 5% margin, which the repair left as it was, and sign-off's
+  electrical check passes it.
 - The chains now end wherever the tree walk cuts them, so the scan port wires grew from 3,587 to
   6,297 um (run r25); global route buffers them.
 - The kit's `asap7sc7p5t_SIMPLE_RVT_FF_nldm_211120.lib.gz` is the 2025 release under the older
@@ -103,36 +103,35 @@ Weaknesses found along the way:
 
 ## Targets against measured results
 
-Figures from run r28 (record `runs/r28-signoff.rst`: one `make signoff` from a clean clone of cdc4693;
-its figures equal r27's) unless another run is named. The own clock check's figures come from the
-fixed check (0b4fd3c) on r28's build.
+Figures from run r30 (record `runs/r30-signoff.rst`: one `make signoff` from a clean clone of 1ab1668;
+own checks on its build) unless another run is named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +5.9 ps worst over both modes and every corner (bank 0, merge_valid); -22.0 ps before the 30 functional threshold swaps | r28 | closed |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +19.4 ps (SS), +1.10 ps (FF); functional +24.6 ps (SS), +7.26 ps (FF) | r28 | closed |
-| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r28 | closed |
-| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 17.1 ps at most | r28 | closed |
-| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r28 own checks | closed |
-| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r28 bench | closed |
-| peak lookups per cycle | at least 4.0 | 4.000 | r28 bench | closed |
-| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r28 bench | closed |
-| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r28 bench | missed, see below |
-| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 91,821 placed with tree, repair and hold buffers (2,192 hold buffers) | r28 | over the estimate, within the limit |
-| SLVT share | at most 28% | 8.72% of the final cells | r28 own checks | closed |
-| outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 55.9% routed | r28 | closed |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, one detailed route, DRC deck passes | r28 | closed |
-| reserved M7 tracks | no block wire on any, open in the abstract | no shape on any of 1,679 reserved tracks; the LEF leaves all 1,679 open | r28 own checks | closed |
-| static IR drop per rail | at most 2% | 1.42% on VDD (9.9 mV), 0.87% on VSS | r28 | closed |
-| clock slew | sign-off's 60 ps | 39.2 ps at TT, worst of 19,673 pins | r28 | closed |
-| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | sign-off's electrical check passes every item | r28 | closed |
-| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps, memories at most 100 ps ahead) | own limits | clk registers: 455.6 to 512.3 ps at SS (skew 56.70 ps) and 266.4 to 312.8 ps at FF (46.39 ps), memories 414.4 to 447.1 ps at SS; scan_clk: 553.4 to 610.1 ps at SS (56.70 ps); `OWN CHECKS FAIL: clock-tree-func clock-tree-shift` on insertion | r28 build, own checks at 0b4fd3c | open |
-| power on the workload | reported | 97.15 mW | r28 | reported |
-| coverage | 90% lines and branches | passes (99.39% lines, 96.64% branches) | r28 | closed |
-| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r28 | closed |
-| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes, 76 of 61,711 compare points by 20,000 random cycles | r28 | closed |
-| sign-off | SIGNOFF PASS, and every own script passes | SIGNOFF PASS: 29 checks pass; own checks fail on clock insertion | r28 | open (own clock checks) |
-| release bars | `signoff run --release` passes | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, levels, faults | r27 build at 3b87c7e | closed |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +7.1 ps worst over both modes and every corner (bank 5, merge_valid); -43.5 ps before the 53 functional threshold swaps | r30 | closed |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +15.3 ps (SS), +4.66 ps (FF); functional +24.4 ps (SS), +8.04 ps (FF) | r30 | closed |
+| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r30 | closed |
+| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 16.9 ps at most | r30 | closed |
+| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r30 own checks | closed |
+| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r30 bench | closed |
+| peak lookups per cycle | at least 4.0 | 4.000 | r30 bench | closed |
+| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r30 bench | closed |
+| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r30 bench | missed, see below |
+| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 91,667 placed with tree, repair and hold buffers (2,089 hold buffers) | r30 | over the estimate, within the limit |
+| SLVT share | at most 28% | 10.11% of the final cells (9,264; the tree's 1,270 buffers among them) | r30 own checks | closed |
+| outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 55.4% routed | r30 | closed |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, one detailed route, DRC deck passes | r30 | closed |
+| reserved M7 tracks | no block wire on any, open in the abstract | no shape on any of 1,679 reserved tracks; the LEF leaves all 1,679 open | r30 own checks | closed |
+| static IR drop per rail | at most 2% | 1.42% on VDD (9.9 mV), 0.87% on VSS | r30 | closed |
+| clock slew | sign-off's 60 ps | 40.3 ps at TT, worst of 19,673 pins | r30 | closed |
+| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | sign-off's electrical check passes every item | r30 | closed |
+| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps, memories at most 100 ps ahead) | own limits | clk registers: 374.8 to 419.5 ps at SS (skew 44.70 ps) and 241.6 to 272.3 ps at FF (30.71 ps), memories 350.3 to 373.1 ps at SS; scan_clk: 462.8 to 507.5 ps at SS (44.70 ps); r28 with LVT tree buffers: clk up to 512.3 ps, scan_clk up to 610.1 ps | r30 own checks | closed |
+| power on the workload | reported | 98.25 mW (r28: 97.15 mW) | r30 | reported |
+| coverage | 90% lines and branches | passes (99.39% lines, 96.64% branches) | r30 | closed |
+| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r30 | closed |
+| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes, 76 of 61,711 compare points by 20,000 random cycles | r30 | closed |
+| sign-off | SIGNOFF PASS, and every own script passes | 27 checks pass, `rebuilt` failed on the views committed before the tree change; own checks pass | r30 | closed by the release bars below |
+| release bars | `signoff run --release` passes | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, levels, faults | r30 build at a2d67f6 | closed |
 
 The collector count was set by the rule of the plan: the value within 16 to 32 that comes nearest
 50,000 cells. No value reaches it, because the lane queues and the banks' write buffers hold most of
