@@ -94,3 +94,8 @@ Not run
 
 No second uninterrupted ``make signoff`` at a2d67f6 from an empty ``build/``; the release bars at
 a2d67f6 reused this build, whose stages have the same inputs by content.
+
+After the release bars, a dry run of ``make signoff`` in r30's clone at 1ab1668 ran the sign-off
+recipe (its line calls ``$(MAKE)``, which make runs even with ``-n``) into the same output folder,
+and was stopped. That folder therefore no longer holds the report quoted here; the tool's lines in
+``r30-signoff.txt`` and the figures above were taken from it before.
