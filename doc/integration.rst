@@ -269,7 +269,8 @@ GDS        322.368 x 201.480 um, 234 cells, 45 layers; the four memory cells hav
 =========  ==================================================================================
 
 The views come from run r30 (release 1.1), whose build passed the release bars at a2d67f6; its
-clock tree is SLVT, and the timing models carry its insertion. Clock skew and insertion are within the
+clock tree is SLVT, and the timing models carry its insertion. Run r31, one uninterrupted
+``make signoff`` from a clean clone of 6661582, rebuilt them byte for byte and gave SIGNOFF PASS. Clock skew and insertion are within the
 project's own limits (README, Status). The README lists what is
 still open, the collector carry rate among it, a target of the specification that no sign-off check
 judges.

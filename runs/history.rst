@@ -5,6 +5,18 @@ The changes that moved the block from one sign-off run to the next, each with wh
 records in this folder give the tool's lines and the figures before and after.
 
 
+Since r30
+---------
+
+- No change to the design, the constraints or the flow. r31 is one uninterrupted ``make signoff`` in
+  a fresh clone of 6661582, which holds r30's views (a2d67f6): SIGNOFF PASS with ``lock`` and
+  ``rebuilt``, and every own script passes. At 12 threads it rebuilt r30 exactly (DEF, netlist,
+  timing models and LEF byte for byte).
+- The drop at global route that r30 left untraced (+1.4 to -24.7 ps) comes from the incremental
+  reroute after legalisation: one 62-load net's wire to an OA222x2 input grew from 41.6 to 72.2 ps
+  (trial t31). Not fixed.
+
+
 Since r28
 ---------
 

@@ -15,33 +15,36 @@ integration notes. Runs, their records and the history of changes are in `runs/`
 
 ## Status
 
-**Sign-off passes and every own script passes; one target of the specification is missed.** Run r30
-is one uninterrupted `make signoff THREADS=12` in a fresh clone of commit 1ab1668 with an empty
-`build/` (2 h 40 min), with the clock tree's buffers and clock muxes in SLVT (record
-`runs/r30-signoff.rst`). It gave `SIGNOFF FAIL saffron_dir (not signed off): 27 passed; failed:
-rebuilt`: every check passed except the comparison of the committed views, which were still r27's
-timing models while the faster tree moved every port arc. Its own checks printed `OWN CHECKS PASS`:
-`clk` reaches its registers at 374.8 to 419.5 ps at SS (skew 44.70 ps; limits 450 and 60 ps) and
-`scan_clk` at up to 507.5 ps (limit 600). The views of r30 were then committed (a2d67f6), and
-`signoff run signoff/saffron_dir.toml --release -j 12` on r30's build, in a checkout of a2d67f6
-with the records committed after it already in place (`runs/signoff.csv` with r30's figures among
-them), gave `SIGNOFF PASS saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults`,
-with `lock`, `rebuilt` and the record's 28 items passing (tool's lines in `runs/r30-release.txt`).
+**One uninterrupted `make signoff` from a clean checkout gives SIGNOFF PASS, and every own script
+passes; one target of the specification is missed.** Run r31 is `make signoff THREADS=12` in a fresh
+clone of commit 6661582 with an empty `build/`, beside the locked limits (2 h 59 min; record
+`runs/r31-signoff.rst`). It gave `SIGNOFF PASS saffron_dir: 29 passed; not applicable: frozen,
+antenna, levels, faults, record`, with `lock` and `rebuilt` passing (`record` is not applicable in a
+`--record` run, which writes `runs/signoff.csv`; the file came out unchanged), and `OWN CHECKS
+PASS`: `clk` reaches its registers at 374.8 to 419.5 ps at SS (skew 44.70 ps; limits 450 and 60 ps)
+and `scan_clk` at up to 507.5 ps (limit 600). At the same thread count it rebuilt run r30 exactly:
+the final DEF, netlist, timing models and LEF are byte for byte equal to r30's. The release bars on
+r31's build at 6661582 (`signoff run signoff/saffron_dir.toml --release -j 12`) gave `SIGNOFF PASS
+saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults`, with `lock`, `rebuilt` and
+the record's 28 items passing (tool's lines in `runs/r31-release.txt`).
 
-Release 1.1 is commit a2d67f6 and the documents after it, with the views of r30 under `views/`. No
-second uninterrupted `make signoff` was run at a2d67f6; the release bars reused r30's build, whose
-stages have the same inputs by content. The row in `signoff/pending` names a target that no
-sign-off check judges, and the release verdict does not count it.
+Release 1.1 is commit a2d67f6 and the documents after it, with the views of r30 under `views/`,
+which r31 rebuilt unchanged. The row in `signoff/pending` names a target that no sign-off check
+judges, and the release verdict does not count it.
 
-Closed in r30: setup and hold in both modes at every corner, clock slew and port-register skew,
-electrical, static IR drop, the RTL comparison, routing with every third M7 track kept free, DRC, LVS
-as far as the kit allows, equivalence, crossings, structure, the bench on RTL and on the final
-netlist, coverage and mutants, the grid, power, placement and macros, and the own checks of SLVT
-share, reserved tracks, the LEF abstract, the scan shift through all 16 chains, the four-state reset
-simulation, and the skew and insertion delay of every clock. Both protocol models pass (run
-r25-model). Hold buffers fell from 13,733 (r23) to 2,089 (1,827 after the tree, 182 in shift mode,
-80 at global route), since the memories' clock pins have their own target ahead of the registers
-(runs r27a, r27, r30).
+Run r30 (fresh clone of 1ab1668, the commit that made the clock tree SLVT) had failed only
+`rebuilt`, because the committed views were still r27's while the faster tree moved every port arc
+(record `runs/r30-signoff.rst`); its views were then committed (a2d67f6).
+
+Closed in r31 (figures equal to r30's): setup and hold in both modes at every corner, clock slew and
+port-register skew, electrical, static IR drop, the RTL comparison, routing with every third M7
+track kept free, DRC, LVS as far as the kit allows, equivalence, crossings, structure, the bench on
+RTL and on the final netlist, coverage and mutants, the grid, power, placement and macros, and the
+own checks of SLVT share, reserved tracks, the LEF abstract, the scan shift through all 16 chains,
+the four-state reset simulation, and the skew and insertion delay of every clock. Both protocol
+models pass (run r25-model). Hold buffers fell from 13,733 (r23) to 2,089 (1,827 after the tree, 182
+in shift mode, 80 at global route), since the memories' clock pins have their own target ahead of
+the registers (runs r27a, r27, r30).
 
 Open (rows in `signoff/pending`):
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24. A collector
@@ -66,8 +69,16 @@ Weaknesses found along the way:
   few ps.
 - Setup before the threshold swaps was -43.5 ps in r30 against -22.0 ps in r28, and the ECO needed
   53 swaps against 30. The setup repair at global route ended at +1.4 ps, and the incremental route
-  after the hold repair left -24.7 ps on a bank's merge register (r28: +1.1 ps). The cause of that
-  drop was not traced.
+  after the hold repair left -24.7 ps on a bank's merge register (r28: +1.1 ps). A replay of the
+  global-route stage on r30's tree database (trial t31, 3 threads, the same figures) read +1.40 ps
+  after setup repair, hold repair, slew repair and legalisation alike, and -24.70 ps only once
+  `global_route -end_incremental` had rerouted the changed nets: on `u_bank_6.merge_valid` the wire
+  of a 62-load buffer net to one OA222 input went from 41.6 to 72.2 ps (slew at the pin 149.6 to
+  227.0 ps). The estimate did not move through legalisation (up to 20.3 um of displacement), so the
+  repair judged that net on a wire it no longer had after the reroute; which change made the net
+  dirty (a moved load or a repair on it) was not identified. A second setup repair
+  after the reroute was tried in the same replay and stopped with EST-0104 (inconsistent parasitics
+  state); the flow is unchanged, and the threshold-swap ECO closes the path.
 - The SLVT clock tree (r30) adds 1,260 SLVT cells and 1.1 mW on the workload. Its stages were sized
   to the 97th percentile of the leaves after the swap, so the latest leaf (419.5 ps routed) sets the
   insertion, 30.5 ps within the limit. The memories lead the earliest register by 24 ps at SS.
@@ -103,35 +114,35 @@ Weaknesses found along the way:
 
 ## Targets against measured results
 
-Figures from run r30 (record `runs/r30-signoff.rst`: one `make signoff` from a clean clone of 1ab1668;
-own checks on its build) unless another run is named.
+Figures from run r31 (record `runs/r31-signoff.rst`: one `make signoff` from a clean clone of 6661582;
+own checks on its build, whose figures equal r30's) unless another run is named.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +7.1 ps worst over both modes and every corner (bank 5, merge_valid); -43.5 ps before the 53 functional threshold swaps | r30 | closed |
-| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +15.3 ps (SS), +4.66 ps (FF); functional +24.4 ps (SS), +8.04 ps (FF) | r30 | closed |
-| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r30 | closed |
-| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 16.9 ps at most | r30 | closed |
-| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r30 own checks | closed |
-| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r30 bench | closed |
-| peak lookups per cycle | at least 4.0 | 4.000 | r30 bench | closed |
-| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r30 bench | closed |
-| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r30 bench | missed, see below |
-| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 91,667 placed with tree, repair and hold buffers (2,089 hold buffers) | r30 | over the estimate, within the limit |
-| SLVT share | at most 28% | 10.11% of the final cells (9,264; the tree's 1,270 buffers among them) | r30 own checks | closed |
-| outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 55.4% routed | r30 | closed |
-| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, one detailed route, DRC deck passes | r30 | closed |
-| reserved M7 tracks | no block wire on any, open in the abstract | no shape on any of 1,679 reserved tracks; the LEF leaves all 1,679 open | r30 own checks | closed |
-| static IR drop per rail | at most 2% | 1.42% on VDD (9.9 mV), 0.87% on VSS | r30 | closed |
-| clock slew | sign-off's 60 ps | 40.3 ps at TT, worst of 19,673 pins | r30 | closed |
-| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | sign-off's electrical check passes every item | r30 | closed |
-| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps, memories at most 100 ps ahead) | own limits | clk registers: 374.8 to 419.5 ps at SS (skew 44.70 ps) and 241.6 to 272.3 ps at FF (30.71 ps), memories 350.3 to 373.1 ps at SS; scan_clk: 462.8 to 507.5 ps at SS (44.70 ps); r28 with LVT tree buffers: clk up to 512.3 ps, scan_clk up to 610.1 ps | r30 own checks | closed |
-| power on the workload | reported | 98.25 mW (r28: 97.15 mW) | r30 | reported |
-| coverage | 90% lines and branches | passes (99.39% lines, 96.64% branches) | r30 | closed |
-| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r30 | closed |
-| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes, 76 of 61,711 compare points by 20,000 random cycles | r30 | closed |
-| sign-off | SIGNOFF PASS, and every own script passes | 27 checks pass, `rebuilt` failed on the views committed before the tree change; own checks pass | r30 | closed by the release bars below |
-| release bars | `signoff run --release` passes | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, levels, faults | r30 build at a2d67f6 | closed |
+| core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +7.1 ps worst over both modes and every corner (bank 5, merge_valid); -43.5 ps before the 53 functional threshold swaps | r31 | closed |
+| hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +15.3 ps (SS), +4.66 ps (FF); functional +24.4 ps (SS), +8.04 ps (FF) | r31 | closed |
+| register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r31 | closed |
+| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 16.9 ps at most | r31 | closed |
+| scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r31 own checks | closed |
+| lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r31 bench | closed |
+| peak lookups per cycle | at least 4.0 | 4.000 | r31 bench | closed |
+| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r31 bench | closed |
+| invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r31 bench | missed, see below |
+| cells | about 50,000 (limit 100,000) | 85,171 synthesized; 91,667 placed with tree, repair and hold buffers (2,089 hold buffers) | r31 | over the estimate, within the limit |
+| SLVT share | at most 28% | 10.11% of the final cells (9,264; the tree's 1,270 buffers among them) | r31 own checks | closed |
+| outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 55.4% routed | r31 | closed |
+| routing | no overflow, no violation | 0 overflow at global route, 0 violations after detailed routing, one detailed route, DRC deck passes | r31 | closed |
+| reserved M7 tracks | no block wire on any, open in the abstract | no shape on any of 1,679 reserved tracks; the LEF leaves all 1,679 open | r31 own checks | closed |
+| static IR drop per rail | at most 2% | 1.42% on VDD (9.9 mV), 0.87% on VSS | r31 | closed |
+| clock slew | sign-off's 60 ps | 40.3 ps at TT, worst of 19,673 pins | r31 | closed |
+| slew and capacitance on signal nets | 0.32 ns, Liberty's capacitance | sign-off's electrical check passes every item | r31 | closed |
+| clock skew and insertion (project limits: clk 60 and 450 ps, scan_clk 150 and 600 ps, memories at most 100 ps ahead) | own limits | clk registers: 374.8 to 419.5 ps at SS (skew 44.70 ps) and 241.6 to 272.3 ps at FF (30.71 ps), memories 350.3 to 373.1 ps at SS; scan_clk: 462.8 to 507.5 ps at SS (44.70 ps); r28 with LVT tree buffers: clk up to 512.3 ps, scan_clk up to 610.1 ps | r31 own checks | closed |
+| power on the workload | reported | 98.25 mW (r28: 97.15 mW) | r31 | reported |
+| coverage | 90% lines and branches | passes (99.39% lines, 96.64% branches) | r31 | closed |
+| mutants | 85% all, 70% control | pass; survivors 104 and 112 in control logic | r31 | closed |
+| equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes, 76 of 61,711 compare points by 20,000 random cycles | r31 | closed |
+| sign-off | SIGNOFF PASS from one `make signoff` on a clean checkout, and every own script passes | SIGNOFF PASS: 29 passed (lock and rebuilt among them); OWN CHECKS PASS (8 scripts) | r31 | closed |
+| release bars | `signoff run --release` passes | SIGNOFF PASS: 30 passed; not applicable: frozen, antenna, levels, faults | r31 build at 6661582 | closed |
 
 The collector count was set by the rule of the plan: the value within 16 to 32 that comes nearest
 50,000 cells. No value reaches it, because the lane queues and the banks' write buffers hold most of
