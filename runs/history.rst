@@ -14,7 +14,8 @@ Since r30
   timing models and LEF byte for byte).
 - The drop at global route that r30 left untraced (+1.4 to -24.7 ps) comes from the incremental
   reroute after legalisation: one 62-load net's wire to an OA222x2 input grew from 41.6 to 72.2 ps
-  (trial t31). Not fixed.
+  (trial t31). Not fixed. A second incremental round, estimated on the rerouted guides, took it to
+  -2.38 ps at global route (trial t32, at 0d62dac). It is not in the flow.
 
 
 Since r28

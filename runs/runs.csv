@@ -35,3 +35,4 @@ r30b,ed5a547,cts trial (swap after lifting and balancing on the LVT tree, then b
 r30,1ab1668,make signoff (clean clone; one uninterrupted run; release bars at a2d67f6 on its build),7.1,0,4.7,0,0,35255,"SIGNOFF FAIL on rebuilt only (committed views were r27's; 27 pass); views committed at a2d67f6; SLVT tree buffers and clock muxes: clk 374.8 to 419.5 ps at SS (skew 44.70), scan_clk up to 507.5 ps; OWN CHECKS PASS; hold buffers 1,827 / 182 / 80; 91,667 cells, SLVT 10.11%; 98.25 mW; -43.5 ps before 53 threshold swaps; 2 h 40 min"
 t31,6661582,global-route replay on r30's tree database (the stage's script with a timing report after each repair step added; not committed; 3 threads),-24.7,,10.0,0,,,"+1.40 ps after setup repair, hold repair, slew repair and legalisation; -24.70 ps only after global_route -end_incremental: a 62-load BUFx10 net's wire to one OA222x2 input 41.6 to 72.2 ps (pin slew 149.6 to 227.0 ps); a second setup repair after the reroute stopped with EST-0104; flow unchanged"
 r31,6661582,make signoff (clean clone beside the locked limits; one uninterrupted run; release bars on its build),7.1,0,4.7,0,0,35255,"SIGNOFF PASS: 29 passed (lock and rebuilt pass; record not applicable in a --record run, runs/signoff.csv unchanged); OWN CHECKS PASS; DEF, netlist, timing models and LEF byte-equal to r30's; clk 374.8 to 419.5 ps at SS (skew 44.70); hold buffers 1,827 / 182 / 80; 2 h 59 min with t31 beside it"
+t32,0d62dac,"global-route replay with a second incremental repair round (runs/t32-global-route-round2.tcl; fresh clone, 12 threads; no database saved)",-2.4,-2.5,10.0,,,35258,"first round as the flow: -24.70 ps, TNS -40.21 (equal to r30 and r31); second round, estimated on the rerouted guides: +0.52 after setup repair (3 buffers, 27 resizes), -2.38 after slew repair, legalisation and reroute; slew report with test nets free empty (3 pins over before); flow unchanged"

@@ -78,7 +78,13 @@ Weaknesses found along the way:
   repair judged that net on a wire it no longer had after the reroute; which change made the net
   dirty (a moved load or a repair on it) was not identified. A second setup repair
   after the reroute was tried in the same replay and stopped with EST-0104 (inconsistent parasitics
-  state); the flow is unchanged, and the threshold-swap ECO closes the path.
+  state). Trial t32 (fresh clone of 0d62dac, 12 threads, `runs/t32-global-route-round2.tcl`, record
+  `runs/t32-global-route-round2.rst`) opened a second round with `global_route -start_incremental`
+  and estimated on the rerouted guides. The setup repair then reached +0.52 ps (3 buffers, 27
+  resizes), and -2.38 ps after slew repair, legalisation and the reroute (TNS -40.21 to -2.54 ps).
+  The flow is unchanged, because a changed stage would change every view and need a new clean run.
+  The threshold-swap ECO closes the path. The second round is the first candidate for the next
+  release; its effect after detailed routing was not measured.
 - The SLVT clock tree (r30) adds 1,260 SLVT cells and 1.1 mW on the workload. Its stages were sized
   to the 97th percentile of the leaves after the swap, so the latest leaf (419.5 ps routed) sets the
   insertion, 30.5 ps within the limit. The memories lead the earliest register by 24 ps at SS.
