@@ -12,6 +12,10 @@ module dir_collectors #(
   input  logic [19:0]  ack_collector,
   input  logic [3:0]   ack_sharer,
 
+  // MULTICAST HANDSHAKES
+  input  logic [1:0]   mc_handshake,
+  input  logic [9:0]   mc_collector,
+
   // ALLOCATION FROM ISSUE
   output logic [1:0]   allocation_limit,
   output logic [4:0]   free_first_id,
@@ -67,6 +71,7 @@ module dir_collectors #(
   logic [N-1:0] busy;
   logic [N-1:0] landed;
   logic [N-1:0] fallback_sent;
+  logic [N-1:0] issued;
   logic [1:0]   record_port [N];
   logic [5:0]   record_requester [N];
   logic [5:0]   record_tag [N];
@@ -225,6 +230,26 @@ module dir_collectors #(
     end
   end
 
+  // MULTICAST HANDSHAKES (REGISTERED)
+  // A collector's issued flag rises one edge after its first multicast handshake, so at the decode
+  // edge it is high only for an ack sampled after that handshake. An ack sampled at or before it can
+  // only belong to an earlier owner of the ID and is dropped as stray.
+  logic [1:0] sent_valid;
+  logic [4:0] sent_collector [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sent_valid <= 2'd0;
+    end else begin
+      sent_valid <= mc_handshake;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    sent_collector[0] <= mc_collector[4:0];
+    sent_collector[1] <= mc_collector[9:5];
+  end
+
   // ACK DECODE (EDGE 2)
   // Every ID bit is compared, so IDs at or above COLLECTORS hit nothing.
   logic [3:0] ack_hit [N];
@@ -242,7 +267,7 @@ module dir_collectors #(
       ack_valid_decoded <= ack_valid_in;
       for (int c = 0; c < N; c++) begin
         for (int a = 0; a < 4; a++) begin
-          ack_hit[c][a] <= ack_valid_in[a] && (ack_collector_in[a] == 5'(c));
+          ack_hit[c][a] <= ack_valid_in[a] && (ack_collector_in[a] == 5'(c)) && issued[c];
         end
       end
     end
@@ -256,7 +281,8 @@ module dir_collectors #(
   end
 
   // ACK COUNT (EDGE 3)
-  // An ack counts only for a busy collector whose stores have landed. Anything else is stray.
+  // An ack counts only for a collector still issued, so none counts after its release. Anything
+  // else is stray.
   logic [3:0]  ack_take [N];
   logic [2:0]  ack_increment [N];
   logic [2:0]  sharer_increment [N];
@@ -274,7 +300,7 @@ module dir_collectors #(
   always_comb begin
     ack_taken = 4'd0;
     for (int c = 0; c < N; c++) begin
-      ack_take[c] = ack_hit[c] & {4{busy[c] && landed[c]}};
+      ack_take[c] = ack_hit[c] & {4{issued[c]}};
       ack_increment[c] = 3'd0;
       sharer_increment[c] = 3'd0;
       group_hits[c] = 16'd0;
@@ -311,7 +337,8 @@ module dir_collectors #(
   always_comb begin
     for (int c = 0; c < N; c++) begin
       keep_count[c] = (record_opcode[c] == dir_pkg::OP_INV[1:0]) ? 7'd63 : 7'd64;
-      acks_done[c] = seen_acks[c] == expected_acks[c];
+      // An extra ack can carry the count past the number targeted; the collector still decides.
+      acks_done[c] = seen_acks[c] >= expected_acks[c];
       counted_short[c] = sharer_acks[c] < record_count[c];
       everyone_targeted[c] = expected_acks[c] == keep_count[c];
       service_ready[c] = busy[c] && landed[c] && !service_grant[c] && acks_done[c];
@@ -593,6 +620,7 @@ module dir_collectors #(
     logic land_here;
     logic fallback_here;
     logic finish_here;
+    logic sent_here;
     logic count_load;
     logic record_clk;
     logic count_clk;
@@ -603,6 +631,8 @@ module dir_collectors #(
     assign landing[c] = land_here;
     assign fallback_here = action_fallback && service_grant[c];
     assign finish_here = action_finish && service_grant[c];
+    assign sent_here = (sent_valid[0] && (sent_collector[0] == 5'(c)))
+                       || (sent_valid[1] && (sent_collector[1] == 5'(c)));
     assign count_load = allocate_here || (|ack_take[c]) || land_here || fallback_here;
 
     // CONTROL
@@ -611,6 +641,7 @@ module dir_collectors #(
         busy[c] <= 1'b0;
         landed[c] <= 1'b0;
         fallback_sent[c] <= 1'b0;
+        issued[c] <= 1'b0;
       end else begin
         if (allocate_here) begin
           busy[c] <= 1'b1;
@@ -626,6 +657,11 @@ module dir_collectors #(
           fallback_sent[c] <= 1'b0;
         end else if (fallback_here) begin
           fallback_sent[c] <= 1'b1;
+        end
+        if (allocate_here || finish_here) begin
+          issued[c] <= 1'b0;
+        end else if (sent_here) begin
+          issued[c] <= 1'b1;
         end
       end
     end
@@ -721,6 +757,9 @@ module dir_collectors #(
       if (reset_seen) begin
         assert ((grant & landed) == grant);
         assert ((grant & busy) == grant);
+        assert ((issued & busy & landed) == issued);
+        assert (!sent_valid[0] || busy[sent_collector[0][$clog2(N)-1:0]]);
+        assert (!sent_valid[1] || busy[sent_collector[1][$clog2(N)-1:0]]);
         assert (allocate_valid[0] || !allocate_valid[1]);
         assert (2'(allocate_valid[0]) + 2'(allocate_valid[1]) <= allocation_limit);
         assert (targets_write == addresses_write);

@@ -63,6 +63,7 @@ module dir_issue (
   output logic [127:0] mc_dest,
   output logic [91:0]  mc_addr,
   output logic [9:0]   mc_collector,
+  output logic [1:0]   mc_handshake,        // per lane: mc_collector is taken at this edge
 
   // EVENTS
   output logic [1:0]   event_multicasts
@@ -595,6 +596,8 @@ module dir_issue (
     assign mc_collector[l*5 +: 5] = output_data[114:110];
     assign handshake[l] = output_valid && mc_ready[l];
   end
+
+  assign mc_handshake = handshake;
 
   // EVENTS
   always_ff @(posedge clk) begin

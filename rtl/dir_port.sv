@@ -56,8 +56,10 @@ module dir_port #(
   logic ready;
   logic accept;
 
+  // Only the handshake output sees the asynchronously asserted enable. A request taken inside the
+  // reset's assertion window is dropped by the synchronous reset that follows.
   assign req_ready = ready && outputs_enable;
-  assign accept = req_valid && req_ready;
+  assign accept = req_valid && ready;
 
   // REQUESTER HISTORY
   logic [5:0] history [4];   // newest first

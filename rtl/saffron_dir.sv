@@ -705,6 +705,7 @@ module saffron_dir #(
   logic [127:0] mc_dest;
   logic [91:0]  mc_addr;
   logic [9:0]   mc_collector;
+  logic [1:0]   mc_handshake;
   logic [1:0]   event_multicasts;
 
   dir_issue u_issue (
@@ -754,6 +755,7 @@ module saffron_dir #(
     .mc_dest(mc_dest),
     .mc_addr(mc_addr),
     .mc_collector(mc_collector),
+    .mc_handshake(mc_handshake),
     .event_multicasts(event_multicasts)
   );
 
@@ -786,6 +788,8 @@ module saffron_dir #(
     .ack_agent({ack3_agent, ack2_agent, ack1_agent, ack0_agent}),
     .ack_collector({ack3_collector, ack2_collector, ack1_collector, ack0_collector}),
     .ack_sharer({ack3_sharer, ack2_sharer, ack1_sharer, ack0_sharer}),
+    .mc_handshake(mc_handshake),
+    .mc_collector(mc_collector),
     .allocation_limit(allocation_limit),
     .free_first_id(free_first_id),
     .free_second_id(free_second_id),
