@@ -25,7 +25,7 @@ SCAN_CHAINS      ?= 16
 CLOCK_LIMITS_FUNC  ?= clk=60:450:100 cfg_clk=100:600
 CLOCK_LIMITS_SHIFT ?= scan_clk=150:600:100
 
-OWN_CHECKS := slvt reserved-tracks lef clock-tree-func clock-tree-shift scan-shift reset-xsim reset-xsim-rtl
+OWN_CHECKS := slvt reserved-tracks lef clock-tree-func clock-tree-shift scan-shift reset-xsim reset-xsim-rtl reset-fanout
 MODEL_OPTIONS = $(foreach model,$(OWN_MACRO_MODELS),--model $(model))
 OWN_LOG = $(OWN_BUILD)/$@.log
 
@@ -82,6 +82,11 @@ own-reset-xsim-rtl:
 	@mkdir -p $(OWN_BUILD)
 	python3 scripts/reset_xsim.py --rtl $(OWN_RTL_FILES) --top $(OWN_TOP) $(MODEL_OPTIONS) \
 	  --work $(OWN_BUILD)/reset_xsim_rtl 2>&1 | tee $(OWN_LOG); exit $${PIPESTATUS[0]}
+
+own-reset-fanout:
+	@mkdir -p $(OWN_BUILD)
+	python3 scripts/check_reset_fanout.py --rtl $(OWN_RTL_FILES) --top $(OWN_TOP) $(MODEL_OPTIONS) \
+	  --work $(OWN_BUILD)/reset_fanout 2>&1 | tee $(OWN_LOG); exit $${PIPESTATUS[0]}
 
 # FLOORPLAN FIGURES
 # Crossbar wires and slack, M7 use and the clock at the port registers from the routed database, then

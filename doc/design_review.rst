@@ -124,8 +124,8 @@ a bench run, a protocol model or a flow check.
    * - R16
      - The ready inputs could not go straight into a register.
      - minor
-     - ``mc<m>_ready`` and ``cpl<p>_ready`` drive only the enable of their own output register, with a
-       one-entry skid buffer.
+     - ``mc<m>_ready`` and ``cpl<p>_ready`` drive the loads of their own output register, which has a
+       one-entry skid buffer, and the registers that record each handshake.
      - placed timing of those paths
    * - R17
      - By estimate, about 970 wires crossed the middle of the north band from east to west.
@@ -167,4 +167,4 @@ a bench run, a protocol model or a flow check.
      - Two further flops of the same clock make the assertion synchronous before any logic uses it.
        The asynchronous output only forces the port handshake outputs low.
      - ``test=reg_core_reset`` and ``test=cfg_reset``. Reset cases at the minimum length from a random start and in each cycle of a transfer between
-       clocks, crossing check of sign-off
+       clocks, crossing check of sign-off, reset fanout script

@@ -1,3 +1,4 @@
+import glob
 import os
 import shutil
 import subprocess
@@ -174,6 +175,56 @@ def test_reset_xsim_unreset_output_fails(tmp_path):
     assert "both resets released: cfg_ack is x" in output
 
 
+# RESET FANOUT
+def reset_fanout(tmp_path, *arguments):
+    return python_check("check_reset_fanout.py", *arguments, "--work", str(tmp_path))
+
+
+def reset_fanout_case(tmp_path, name, *arguments):
+    sources = [os.path.join(ROOT, "rtl", "dir_reset_sync.sv"), os.path.join(ROOT, "rtl", "dir_clock_gate.sv"),
+               case(name)]
+    return reset_fanout(tmp_path, *[word for path in sources for word in ("--rtl", path)], "--top", "own_reset_fanout",
+                        *arguments)
+
+
+def test_reset_fanout_rtl(tmp_path):
+    models = sorted(glob.glob(os.path.join(ROOT, "models", "fakeram_*.v")) +
+                    glob.glob(os.path.join(ROOT, "models", "fakeregfile_*.v")))
+    status, verdict, output = reset_fanout(tmp_path, "--rtl", os.path.join(ROOT, "rtl", "files.f"),
+                                           *[word for model in models for word in ("--model", model)])
+    assert status == 0 and verdict.startswith("RESET FANOUT PASS: the asynchronous outputs of 3 synchronizers")
+    assert "u_handshake_reset_sync.outputs_enable: outputs reached 0 (none), own flop inputs 1," in output
+
+
+def test_reset_fanout_good_case(tmp_path):
+    status, verdict, output = reset_fanout_case(tmp_path, "own_reset_fanout_good.sv", "--source", "u_core_reset_sync")
+    assert status == 0 and verdict.startswith("RESET FANOUT PASS: the asynchronous outputs of 2 synchronizers")
+    assert "u_spare_reset_sync.outputs_enable: outputs reached 0 (none), own flop inputs 1," in output
+
+
+# The accept takes req0_ready, so the count, the entry gate and a latch see the asynchronous output.
+def test_reset_fanout_bad_case_fails(tmp_path):
+    status, verdict, output = reset_fanout_case(tmp_path, "own_reset_fanout_bad.sv", "--source", "u_core_reset_sync")
+    assert status == 1 and verdict.startswith("RESET FANOUT FAIL: 4 sequential inputs or other outputs")
+    for fault in ("count ($dff D), through outputs_enable, req0_ready, accept",
+                  "u_entry_gate.u_cell (ICGx1_ASAP7_75t_R ENA), through outputs_enable, req0_ready, accept",
+                  "sampled ($dlatch D), through outputs_enable, req0_ready, accept",
+                  "output busy is not a handshake output"):
+        assert "VIOLATION u_core_reset_sync.outputs_enable: " + fault in output
+
+
+def test_reset_fanout_missing_synchronizer_fails(tmp_path):
+    status, verdict, _ = reset_fanout_case(tmp_path, "own_reset_fanout_good.sv")
+    assert status == 1 and verdict == ("RESET FANOUT FAIL: cannot check: no dir_reset_sync instance "
+                                       "u_register_reset_sync, u_handshake_reset_sync in own_reset_fanout")
+
+
+def test_reset_fanout_unknown_cell_fails(tmp_path):
+    status, verdict, _ = reset_fanout_case(tmp_path, "own_reset_fanout_unknown.sv", "--source", "u_core_reset_sync")
+    assert status == 1 and verdict == ("RESET FANOUT FAIL: cannot check: cannot classify cell u_cell of type "
+                                       "own_unknown_cell")
+
+
 # CLOCK TREE
 def clock_tree(limits, design="own_clock_skewed.def", constraints="own_clock.sdc", **settings):
     return run_check(["openroad", "-exit", "-no_init", "-no_splash", "-threads", "2",
@@ -321,7 +372,9 @@ def test_eco_modes_without_parasitics_fails(tmp_path):
     ("check_lef.py", ["missing.lef"], "LEF FAIL"),
     ("scan_shift_sim.py", ["missing.v", "--chains", "missing.chains"], "SCAN SHIFT FAIL"),
     ("reset_xsim.py", ["--netlist", "missing.v"], "RESET XSIM FAIL"),
+    ("check_reset_fanout.py", ["--rtl", "missing.f"], "RESET FANOUT FAIL"),
 ])
 def test_missing_input_fails(tmp_path, script, arguments, prefix):
-    status, verdict, _ = python_check(script, *arguments, *(["--work", str(tmp_path)] if "sim" in script else []))
+    working = script in ("scan_shift_sim.py", "reset_xsim.py", "check_reset_fanout.py")
+    status, verdict, _ = python_check(script, *arguments, *(["--work", str(tmp_path)] if working else []))
     assert status == 1 and verdict.startswith(prefix + ": cannot")
