@@ -129,9 +129,19 @@ data port
 ``rst_n``, ``cfg_rst_n``                                 ``scan_clk``  shift   1 to 4 ns after the edge
 =======================================================  ============  ======  ==========================
 
-The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. Every
-input goes straight into a register and every output comes straight from one, so a budget is not shared
-with logic inside the block. Sign-off's port-budget check passes on these in both modes (run r27).
+The constraints drive every input from a ``BUFx4_ASAP7_75t_R`` and load every output with 4 fF. Inside
+the block the ports see little logic:
+
+* ``req<p>_valid`` passes the port's accept gate (an AND with the ready register), which drives the
+  requester history, the clock-gate enables and valid bits of the queue entries, the write pointer and
+  the credit logic,
+* ``mc<m>_ready`` and ``cpl<p>_ready`` drive the loads of their output register and skid buffer and the
+  registers that record each handshake,
+* the other inputs of the request, ack and register ports go straight into a register,
+* every functional output comes from a register, and the handshake outputs pass the gate that forces
+  them low in reset.
+
+Sign-off's port-budget check passes on these in both modes (run r27).
 
 
 Resets
@@ -166,10 +176,11 @@ Register port
 -------------
 
 The register port is a four-phase request and acknowledge handshake in ``cfg_clk``, with a 16-bit byte
-address and 32-bit data. The master sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, raises
-``cfg_req``, holds everything stable until ``cfg_ack`` rises, and lowers ``cfg_req``. It raises
-``cfg_req`` again only after ``cfg_ack`` has fallen. The register map is in the interface note. The
-writable registers come out of a core reset as follows, and a register reset changes none of them:
+address and 32-bit data. The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and
+``cfg_wdata`` (which may change in the cycle in which ``cfg_req`` rises), holds everything stable from
+the next cycle until ``cfg_ack`` rises, and lowers ``cfg_req``. It raises ``cfg_req`` again only after
+``cfg_ack`` has fallen. The register map is in the interface note. The writable registers come out of a
+core reset as follows, and a register reset changes none of them:
 
 ======================  =======  =====  ===========================================================
 register                address  reset  meaning at reset

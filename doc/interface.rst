@@ -8,7 +8,7 @@ asked first, so a wrong prediction costs a broadcast and never a wrong result.
 
 This note gives what is seen at the pins of ``saffron_dir``. A testbench that checks these rules and
 outcomes checks the design. Every clock edge named here is a rising edge, and a cycle is one ``clk``
-period unless another clock is named. ``COLLECTORS`` is the design parameter (default 24, legal 16 to 32),
+period unless another clock is named. ``COLLECTORS`` is the design parameter (default 16, legal 16 to 32),
 which the STATUS register reports.
 
 
@@ -156,12 +156,16 @@ training after EVICT           way made invalid                                 
 =============================  =====================================================  ==============================================
 
 A collection is good when its first round alone found at least ``c`` sharers. An update that would not
-change the set is skipped and is not counted.
+change the set as read is skipped and is not counted.
 
 Every update is a read-modify-write of the whole set. The bank queues the write in a four-entry write
 buffer that merges writes to one set, and every later lookup of the set reads through it. When the
 buffer is full and the set is not already in it, the update is dropped and counted in
-DROPPED_WRITEBACKS. A dropped update leaves the set as it was. A bank with no grants for 8 cycles has an
+DROPPED_WRITEBACKS. The lookup or update of the same set that the bank grants in the next cycle still
+reads the set with the dropped update applied. Later grants see the dropped update only if that next
+grant is an update that writes the row back with its own change. An update whose change the row already
+holds is skipped like any update that changes nothing, so two NOTEs of one agent on one set, granted in
+consecutive cycles, can both be lost with one drop counted. A bank with no grants for 8 cycles has an
 empty write buffer.
 
 After core reset an initialization walk writes zero to every set of every bank and every coarse row
@@ -232,11 +236,13 @@ and ``mc<m>_addr`` to the request's address. Every agent in the destination must
 for each multicast it receives, with the collector ID and ``ack<a>_sharer`` high if it held the line.
 
 An extra ack (a second one from an agent, or one from an agent outside the destination) breaks this
-rule. The outcome of that request is then not defined, and every other request is still served as
-specified.
+rule. The request that counts it still completes and frees its collector and completion credit, but
+whether it sends the fallback, its status and its trainings are not defined. It can also decide before
+its own acks are all in, and those that arrive later are extra acks for the next request given that
+collector ID (see Where requests meet). Every request that counts no extra ack is served as specified.
 
-The collector counts acks and sharer acks. When it has as many acks as agents targeted so far, it
-decides:
+The collector counts acks and sharer acks. When it has counted at least as many acks as agents targeted
+so far, it decides:
 
 * It completes if it has at least c sharer acks, if the first round was a broadcast, or if the
   fallback has been sent.
@@ -265,8 +271,9 @@ After the decision the collector sends two trainings, one to the exact predictor
 whether or not they were taken. Each bank holds one training at a time. A training that finds it full is
 dropped and counted once in DROPPED_TRAININGS, so one collection can count two.
 
-An ack whose collector ID is ``COLLECTORS`` or above, or names a free collector, is dropped and counted
-in STRAY_ACKS. All five ID bits are decoded.
+An ack is dropped and counted in STRAY_ACKS when its collector ID is ``COLLECTORS`` or above, names a
+free collector, or names a collector whose first multicast was not handshaken before the edge that
+sampled the ack. All five ID bits are decoded.
 
 Completions of one port leave in the order in which they were decided. The order between requests,
 also on one port, is free.
@@ -289,24 +296,28 @@ means:
 * a collector is free, the collector stores can take a write, and no fallback is waiting for a lane,
 * ``mc<m>_ready`` is high on the lane that the request takes.
 
-==========================================  ==========================================================
+==========================================  ===================================================================
 resource                                    rate
-==========================================  ==========================================================
-request port                                one request per cycle
+==========================================  ===================================================================
+request port                                one request per cycle, at most four invalidating in any 8 cycles
 bank                                        one lookup or training per cycle
-lookups, four ports to four banks           4 per cycle peak
+lookups, four ports to four banks           4 per cycle peak, reached with NOTEs
 lookups, workload below                     at least 3.0 per cycle sustained
 multicast lanes                             2 multicasts per cycle
 collector allocation                        2 in one cycle from idle, 1 per cycle sustained
 collector decisions                         1 per cycle
 completion port                             one completion per cycle
-==========================================  ==========================================================
+==========================================  ===================================================================
 
 The sustained figure is for the workload that the testbench runs: four ports that always have a
 request, addresses drawn uniformly from 4,096 lines spread over every bank and set (``addr[5:2]`` fixed
-and ``addr[1:0]`` equal to the port number), 95% NOTE and 5% invalidating requests with counts 1 to 4,
-and every ack returned 60 cycles after its multicast. Predictor updates dropped in that run are expected
-and are reported as a share of the attempted ones.
+and ``addr[1:0]`` equal to the port number), 95% NOTE and 5% invalidating requests, and every ack
+returned 60 cycles after its multicast. NOTE requesters are uniform over the 64 agents. The holders of
+a line are the requesters of its NOTEs since its last invalidating request, and the requester of that
+request if it was an INV or UPGRADE. Only holders ack as sharers. Each invalidating request goes to a
+line with 1 to 4 holders, with c equal to their number, and is an INV by a non-holder (50%), an UPGRADE
+by a holder (30%) or an EVICT (20%). Predictor updates dropped in that run are expected and are
+reported as a share of the attempted ones.
 
 At most ``COLLECTORS`` invalidating requests wait for acks at once. The rate that the collectors
 carry at a 60-cycle mesh round trip is derived in the Saffron-DIR specification and plan, Collector
@@ -318,13 +329,18 @@ Flow control
 
 Each request port has a four-entry input queue and holds two kinds of credit. An accepted INV, UPGRADE
 or EVICT takes one completion credit (8 per port, returned at the completion handshake) and one lane
-credit (4 per port, returned inside the slice as the request leaves the port's lane queue, or at once
-for a count-zero request). A NOTE or reserved request takes neither.
+credit (4 per port, returned inside the slice). A NOTE or reserved request takes neither. A lane credit
+is free again for a request accepted 8 cycles after the count-zero request that held it, or 9 cycles
+after another invalidating request that leaves the lane queue without waiting. A port therefore takes at
+most four invalidating requests in any 8 cycles.
 
-``req<p>_ready`` is high when the slice is out of reset, the initialization walk has ended, the input
-queue will have a free entry, and the port holds at least one credit of each kind. It does not look at
-the opcode, so a NOTE also waits while either credit count is zero. So a port never holds more than 8
-invalidating requests that have not finished their completion handshake.
+``req<p>_ready`` is low until the slice is out of reset and the initialization walk has ended. After
+that it comes from a register that counts a transfer as taken at every edge that ends a cycle with ready
+high, whether or not valid was high. Ready is high in the next cycle only if, after that transfer, the
+input queue still has a free entry and the port holds at least one credit of each kind. With one free
+entry, or one credit of either kind, left and nothing offered, ready is therefore high only every other
+cycle. Ready does not look at the opcode, so a NOTE also waits while either credit count is zero. A port
+never holds more than 8 invalidating requests that have not finished their completion handshake.
 
 Each port serves its requests to the banks in the order it accepted them. A request that loses its bank
 waits at the head of its port, and the requests behind it wait too.
@@ -344,7 +360,7 @@ or on two lines of one predictor entry         ack each multicast. The order of 
 two requests to one bank in one cycle          The bank grants one. The other waits at its port's head. Which one wins is free, and a
                                                waiting request is granted within four grants of others.
 a NOTE and an INV on one set                   The bank applies them in grant order. A lookup sees every update of its set granted earlier
-                                               at that bank, unless it was dropped. Same-cycle order is free.
+                                               at that bank, except dropped ones (see Exact predictor). Same-cycle order is free.
 a training and a lookup on one set             As for a NOTE and an INV. The training takes a grant like a lookup.
 two write-backs to one set                     Merged in the write buffer, the later one applied on top.
 two allocations in one cycle                   Lowest free ID to the first pick, next lowest to the second. The first pick takes lane 0 if
@@ -353,7 +369,9 @@ a fallback and a new issue for one lane        The fallback goes first.
 two completions for one port in one cycle      Both are queued (a count-zero completion and a collector's completion). Their order is free.
 several acks for one collector in one cycle    All are counted.
 an ack for a collector being freed             Under the ack rule this cannot happen. An extra ack is counted by the collector or dropped
-                                               (and then maybe counted in STRAY_ACKS). It never counts for the next request given that ID.
+                                               (and then counted in STRAY_ACKS). One sampled at or before the first multicast handshake of
+                                               the next request given that ID never counts for it. One sampled later can, and the outcome
+                                               of that request is then not defined either.
 a coarse training and a lookup at one index    The lookup reads the entry before or after the training. The order is free.
 two trainings for one bank or port             The second finds the training entry full and is dropped, unless the first has left it.
 a collector store written and read             A collector reads its rows only after its own writes have landed, so a fallback always
@@ -385,7 +403,9 @@ These rules hold in any traffic, whatever state the predictor is in:
 
 The first-round source itself is exact in directed tests when DROPPED_WRITEBACKS and
 DROPPED_TRAININGS stay unchanged and a request on a set is accepted at least 32 cycles after the last
-ack of any collection on that set. Outside such tests the testbench checks the rules above.
+ack of any collection on that set. Under the same conditions the coarse entry that a request reads is
+exact too, counting from the last ack of the collection that trained it, provided no other
+invalidating request waits at that port in that time. Outside such tests the testbench checks the rules above.
 
 
 Registers
@@ -404,11 +424,11 @@ address   name                access  reset  content
 0x000C    STATUS              RO      \-     [5:0] COLLECTORS, [8] walk done, [9] core out of reset
 0x0010    LOOKUPS             RO      0      lookups granted to banks (NOTE and invalidating, not training)
 0x0014    MULTICASTS          RO      0      multicast handshakes, first rounds and fallbacks
-0x0018    FALLBACKS           RO      0      fallbacks sent
-0x001C    WRITEBACKS          RO      0      predictor updates that would change a set
+0x0018    FALLBACKS           RO      0      fallbacks decided, counted as each is queued for a lane
+0x001C    WRITEBACKS          RO      0      exact-predictor updates that change the set as read (not coarse)
 0x0020    DROPPED_WRITEBACKS  RO      0      of those, dropped because the write buffer was full
-0x0024    DROPPED_TRAININGS   RO      0      trainings dropped because the training entry was full
-0x0028    STRAY_ACKS          RO      0      acks with an ID at or above COLLECTORS or of a free collector
+0x0024    DROPPED_TRAININGS   RO      0      trainings dropped at a full training entry, counted nowhere else
+0x0028    STRAY_ACKS          RO      0      acks that no collector counts (see Collection and completion)
 0x002C    RESERVED_OPCODES    RO      0      requests with a reserved opcode
 0x0030    COMPLETIONS         RO      0      completion handshakes
 ========  ==================  ======  =====  ===================================================================
@@ -427,12 +447,13 @@ change its set counts in LOOKUPS but not in WRITEBACKS.
 Register port
 -------------
 
-The master sets ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, then raises ``cfg_req`` and holds all
-four stable until ``cfg_ack`` rises. It then lowers ``cfg_req``. The slice raises ``cfg_ack`` when the
-access is done, with ``cfg_rdata`` valid for a read and 0 for a write, and keeps both until ``cfg_req``
-falls. It lowers ``cfg_ack`` once ``cfg_req`` is low and its own handshake into ``clk`` is idle again.
-The master may raise ``cfg_req`` again only after ``cfg_ack`` has fallen. ``cfg_rdata`` has no meaning
-while ``cfg_ack`` is low.
+The master raises ``cfg_req`` with ``cfg_write``, ``cfg_addr`` and ``cfg_wdata``, which may change in
+the same ``cfg_clk`` cycle in which ``cfg_req`` rises, and from the next cycle holds all four stable
+until ``cfg_ack`` rises. It then lowers ``cfg_req``. The slice raises ``cfg_ack`` when the access is done, with
+``cfg_rdata`` valid for a read and 0 for a write, and keeps both until ``cfg_req`` falls. It lowers
+``cfg_ack`` once ``cfg_req`` is low and its own handshake into ``clk`` is idle again. The master may
+raise ``cfg_req`` again only after ``cfg_ack`` has fallen. ``cfg_rdata`` has no meaning while
+``cfg_ack`` is low.
 
 Each edge of ``cfg_ack`` follows the matching edge of ``cfg_req`` within 6 ``cfg_clk`` cycles, while
 both clocks run and neither side is in reset. An access waits while the core is in reset and goes ahead

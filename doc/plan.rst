@@ -104,9 +104,13 @@ edge stage  place     work
 ==== ====== ========= ==========================================================================================
 
 Without contention the latency is 8 cycles at every bank, exactly the bound, so no stage is spare and
-both crossbar stages (X1 and X2) must close in one cycle each with no logic. Every port input goes
-straight into a register and every output comes straight from one. ``mc<m>_ready`` and ``cpl<p>_ready``
-drive only the enable of their own output register, which has a one-entry skid buffer behind it.
+both crossbar stages (X1 and X2) must close in one cycle each with no logic. ``req<p>_valid`` passes
+only the port's accept gate (an AND with the ready register), which drives the requester history, the
+clock-gate enables and valid bits of the queue entries, the write pointer and the credit logic. The
+other port inputs, apart from the ready inputs below, go straight into a register, and every output
+comes from one (the handshake outputs through the gate that forces them low in reset). ``mc<m>_ready``
+and ``cpl<p>_ready`` drive the loads of their own output register, which has a one-entry skid buffer
+behind it, and the registers that record each handshake.
 
 The pipeline from P to S never stalls, because the port reserves what the request will need when it is
 accepted. An invalidating request takes a completion credit (8 per port) and a lane credit (4 per port).
@@ -146,7 +150,11 @@ one cycle are taken from idle and one a cycle after that. A landed flag per coll
 rows are written, and a read before it is an assertion failure.
 
 Ack inputs are registered at the port (edge 1), decoded to one-hot hit vectors for every collector
-(edge 2) and counted (edge 3). One service a cycle is granted to a collector that must read its stores,
+(edge 2) and counted (edge 3). A collector decodes and counts acks only while its issued flag is set.
+The flag rises one edge after the collector's first multicast handshake and falls at allocation and
+release, so an extra ack of an earlier owner sampled before the new owner's multicast is stray. The
+collector decides once it has counted at least as many acks as agents targeted, so an extra ack cannot
+hold it for good. One service a cycle is granted to a collector that must read its stores,
 either for a fallback or for its completion and training. The fallback goes into a two-entry broadcast
 queue, and a collector is picked for a fallback only when that queue has room.
 
