@@ -44,6 +44,7 @@ module saffron_dir_tb;
   localparam logic [28:0] SATURATION_TAG = 29'h1C07_100;
   localparam logic [28:0] RANDOM_TAG = 29'h0A13_C40;
   localparam logic [28:0] DIRECTED_TAG = 29'h0777_000;
+  localparam int EXTRA_ACK = -2;           // serial of an ack that breaks the ack rule
 
   // CLOCKS AND RESETS
   real period_ns = 1.25;
@@ -512,6 +513,7 @@ module saffron_dir_tb;
     int state;
     int collector;
     logic first_broadcast;
+    logic extra_acked;
     logic fallback_sent;
     int expected_acks;
     int delivered_acks;
@@ -553,6 +555,7 @@ module saffron_dir_tb;
   int line_slot [logic [45:0]];
   slot_t slots [SLOTS];
   int collector_owner [32];
+  int collector_serial [32];
   result_t results [int];
   int next_serial = 1;
   bit record_results = 1'b1;
@@ -584,6 +587,8 @@ module saffron_dir_tb;
   int fallback_count = 0;
   int completion_count = 0;
   int stray_count = 0;
+  int extra_count = 0;
+  int last_extra_edge = 0;
   int accepted_count [4] = '{default: 0};
   int bank_lookups [8] = '{default: 0};
   int last_progress_edge = 0;
@@ -623,6 +628,7 @@ module saffron_dir_tb;
   function automatic void clear_slots();
     for (int s = 0; s < SLOTS; s++) slots[s] = '0;
     for (int c = 0; c < 32; c++) collector_owner[c] = -1;
+    for (int c = 0; c < 32; c++) collector_serial[c] = 0;
   endfunction
 
   function automatic int free_slot();
@@ -1080,6 +1086,7 @@ module saffron_dir_tb;
     end
     slots[s].collector = id;
     collector_owner[id] = s;
+    collector_serial[id] = slots[s].serial;
     slots[s].state = WAIT_ACKS;
     slots[s].targeted = destination;
     slots[s].expected_acks = popcount(destination);
@@ -1120,6 +1127,15 @@ module saffron_dir_tb;
     end
   endfunction
 
+  // An extra ack breaks the ack rule for the request that last went out with its ID.
+  function automatic void take_extra_ack(ack_t entry);
+    extra_count++;
+    last_extra_edge = edge_index;
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slots[s].used && slots[s].serial == collector_serial[entry.collector]) slots[s].extra_acked = 1'b1;
+    end
+  endfunction
+
   function automatic void deliver_ack(int lane);
     ack_t entry;
     int s;
@@ -1128,7 +1144,8 @@ module saffron_dir_tb;
     last_ack_edge = edge_index;
     acks_delivered++;
     if (entry.slot < 0) begin
-      if (entry.serial < 0) stray_count++;
+      if (entry.serial == EXTRA_ACK) take_extra_ack(entry);
+      else if (entry.serial < 0) stray_count++;
       return;
     end
     s = entry.slot;
@@ -1164,24 +1181,31 @@ module saffron_dir_tb;
       return;
     end
     s = found;
-    if (slots[s].state != DECIDED) begin
-      fail($sformatf("port %0d completion tag %0d before its collection ended (state %0d, acks %0d of %0d)",
-                     port, slots[s].tag, slots[s].state, slots[s].delivered_acks, slots[s].expected_acks));
-    end
-    if (slots[s].count == 0) expected = 2'b00;
-    else expected = {slots[s].sharer_acks < slots[s].count, slots[s].first_broadcast || slots[s].fallback_sent};
-    if (cpl_status[port] != expected) begin
-      fail($sformatf("port %0d completion tag %0d opcode %0d count %0d: status %b, expected %b (sharer acks %0d, broadcast first %0d, fallback %0d)",
-                     port, slots[s].tag, slots[s].opcode, slots[s].count, cpl_status[port], expected,
-                     slots[s].sharer_acks, slots[s].first_broadcast, slots[s].fallback_sent));
-    end
-    agents = holders_of(slots[s].address);
-    if (slots[s].count_covers || slots[s].first_broadcast || slots[s].fallback_sent) begin
-      if ((agents & slots[s].keep) != 0) begin
-        fail($sformatf("after completion of opcode %0d for address %h (port %0d tag %0d requester %0d) agents %h still hold the line",
-                       slots[s].opcode, slots[s].address, port, slots[s].tag, slots[s].requester, agents & slots[s].keep));
+
+    // outcome not defined after an extra ack
+    if (slots[s].extra_acked) begin
+      if (slots[s].collector >= 0 && collector_owner[slots[s].collector] == s) collector_owner[slots[s].collector] = -1;
+    end else begin
+      if (slots[s].state != DECIDED) begin
+        fail($sformatf("port %0d completion tag %0d before its collection ended (state %0d, acks %0d of %0d)",
+                       port, slots[s].tag, slots[s].state, slots[s].delivered_acks, slots[s].expected_acks));
+      end
+      if (slots[s].count == 0) expected = 2'b00;
+      else expected = {slots[s].sharer_acks < slots[s].count, slots[s].first_broadcast || slots[s].fallback_sent};
+      if (cpl_status[port] != expected) begin
+        fail($sformatf("port %0d completion tag %0d opcode %0d count %0d: status %b, expected %b (sharer acks %0d, broadcast first %0d, fallback %0d)",
+                       port, slots[s].tag, slots[s].opcode, slots[s].count, cpl_status[port], expected,
+                       slots[s].sharer_acks, slots[s].first_broadcast, slots[s].fallback_sent));
+      end
+      agents = holders_of(slots[s].address);
+      if (slots[s].count_covers || slots[s].first_broadcast || slots[s].fallback_sent) begin
+        if ((agents & slots[s].keep) != 0) begin
+          fail($sformatf("after completion of opcode %0d for address %h (port %0d tag %0d requester %0d) agents %h still hold the line",
+                         slots[s].opcode, slots[s].address, port, slots[s].tag, slots[s].requester, agents & slots[s].keep));
+        end
       end
     end
+
     if (slots[s].opcode == EVICT) set_holders(slots[s].address, '0);
     else set_holders(slots[s].address, agent_bit(slots[s].requester));
     if (record_results && results.exists(slots[s].serial)) begin
@@ -1332,6 +1356,7 @@ module saffron_dir_tb;
     fallback_count = 0;
     completion_count = 0;
     stray_count = 0;
+    extra_count = 0;
     model_reset();
     reg_force = 1'b0;
     reg_exact_min = 2'd0;
@@ -1669,6 +1694,17 @@ module saffron_dir_tb;
     stray_queue.push_back(entry);
   endfunction
 
+  function automatic void send_extra_ack(int agent, int collector, int due, bit sharer);
+    ack_t entry;
+    entry.due = due;
+    entry.agent = 6'(agent);
+    entry.collector = 5'(collector);
+    entry.sharer = sharer;
+    entry.slot = -1;
+    entry.serial = EXTRA_ACK;
+    stray_queue.push_back(entry);
+  endfunction
+
   // STANDARD CHECKS
   task automatic check_counters(bit with_model, string what);
     logic [31:0] value;
@@ -1685,7 +1721,10 @@ module saffron_dir_tb;
     cfg_read(REG_RESERVED_OPCODES, value);
     if (value != reserved_count) fail($sformatf("%s: RESERVED_OPCODES %0d, expected %0d", what, value, reserved_count));
     cfg_read(REG_STRAY_ACKS, value);
-    if (value != stray_count) fail($sformatf("%s: STRAY_ACKS %0d, expected %0d", what, value, stray_count));
+    if (value < stray_count || value > stray_count + extra_count) begin
+      if (extra_count == 0) fail($sformatf("%s: STRAY_ACKS %0d, expected %0d", what, value, stray_count));
+      else fail($sformatf("%s: STRAY_ACKS %0d, expected %0d to %0d", what, value, stray_count, stray_count + extra_count));
+    end
     cfg_read(REG_WRITEBACKS, writebacks);
     cfg_read(REG_DROPPED_WRITEBACKS, dropped);
     if (dropped > writebacks) fail($sformatf("%s: DROPPED_WRITEBACKS %0d above WRITEBACKS %0d", what, dropped, writebacks));
@@ -2755,6 +2794,170 @@ module saffron_dir_tb;
     send_stray(21, results[serials[1]].collector, 1);
     wait_cycles(20);
     check_counters(1'b0, "stray acks");
+    check_end();
+    case_strays_above_busy();
+    case_extra_ack_next_owner();
+    case_extra_ack_past_count();
+  endtask
+
+  // Collectors are given out one group at a time, a group being one request or two in one cycle,
+  // and after each group's multicasts every higher ID gets a stray ack. Singles put every ID on
+  // lane 0, and pairs that start at ID 0 and at ID 1 put the odd and then the even IDs on lane 1.
+  task automatic case_strays_above_busy();
+    logic [45:0] lines [32];
+    int serials [32];
+    int next;
+    int size;
+    int highest;
+    int start;
+    check_begin("strays_above_busy");
+    round_trip = 600;
+    for (int k = 0; k < collectors_count; k++) begin
+      lines[k] = directed_line(k % 8, 210 + k, 14, k % 4);
+      note_and_settle(k % 4, lines[k], 16 + k);
+    end
+
+    for (int ladder = 0; ladder < 3; ladder++) begin
+      next = 0;
+      while (next < collectors_count) begin
+        size = (ladder == 0 || (ladder == 2 && (next == 0 || next == collectors_count - 1))) ? 1 : 2;
+        highest = next + size - 1;
+        start = edge_index + 3;
+        for (int k = next; k <= highest; k++) serials[k] = send(k % 4, INV, lines[k], 2 + ladder, 1, start);
+        for (int k = next; k <= highest; k++) wait_first(serials[k], 40);
+        for (int k = next; k <= highest; k++) begin
+          if (!results[serials[k]].first_seen || results[serials[k]].collector < next || results[serials[k]].collector > highest) begin
+            fail($sformatf("setup, ladder %0d: request %0d went out with collector %0d, expected %0d to %0d with the lower ones busy",
+                           ladder, k, results[serials[k]].collector, next, highest));
+          end
+        end
+        for (int id = highest + 1; id < 32; id++) send_stray(id, id, 2);
+        wait_cycles(4 + (31 - highest) / 4);
+        next = highest + 1;
+      end
+      wait_idle();
+    end
+    check_counters(1'b0, "strays above the busy collectors");
+    check_end();
+  endtask
+
+  // EXTRA ACKS
+  task automatic wait_first(int serial, int limit);
+    int waited;
+    waited = 0;
+    while (!results[serial].first_seen && waited < limit) begin
+      tick();
+      waited++;
+    end
+  endtask
+
+  // Collectors 0 to 7 stay busy, so the first INV and then the second are given collector 8. An
+  // ack of the first arrives at each edge after the second's acceptance, up to the edge of the
+  // second's multicast handshake.
+  task automatic case_extra_ack_next_owner();
+    logic [45:0] held_lines [8];
+    int held [8];
+    logic [31:0] used;
+    logic [45:0] first_line;
+    logic [45:0] second_line;
+    int first;
+    int second;
+    int start;
+    check_begin("extra_ack_next_owner");
+
+    // long collections on 0 to 7
+    round_trip = 1000;
+    for (int k = 0; k < 8; k++) begin
+      held_lines[k] = directed_line(k, 160 + k, 14, k % 4);
+      note_and_settle(k % 4, held_lines[k], 40 + k);
+    end
+    for (int k = 0; k < 8; k++) held[k] = send(k % 4, INV, held_lines[k], 50, 1);
+    wait_cycles(30);
+    used = '0;
+    for (int k = 0; k < 8; k++) begin
+      if (results[held[k]].first_seen) used[results[held[k]].collector] = 1'b1;
+    end
+    if (used != 32'h0000_00FF) fail($sformatf("setup: the long collections hold collectors %h, expected 0 to 7", used));
+
+    for (int offset = 1; offset <= 8; offset++) begin
+      first_line = directed_line(offset, 170 + offset, 14, 0);
+      second_line = directed_line(7 - offset, 180 + offset, 14, 1);
+      note_and_settle(0, first_line, 10);
+      note_and_settle(1, second_line, 20);
+      start = edge_index + 3;
+      round_trip = 20;
+      first = send(0, INV, first_line, 11, 1, start);
+      second = send(1, INV, second_line, 21, 1, start + 28);
+      send_extra_ack(30, 8, start + 28 + offset, 1'b1);
+      while (edge_index < start + 20) tick();
+      round_trip = 12;
+      wait_result(second, 200);
+      wait_result(first, 200);
+      wait_cycles(16);
+
+      if (results[first].collector != 8 || results[second].collector != 8) begin
+        fail($sformatf("setup, offset %0d: the INVs went out with collectors %0d and %0d, expected 8 for both",
+                       offset, results[first].collector, results[second].collector));
+      end
+      if (last_extra_edge <= results[first].final_ack_edge || last_extra_edge > results[second].first_edge) begin
+        fail($sformatf("setup, offset %0d: the extra ack came at edge %0d, not after the first INV's ack at %0d and by the second's multicast at %0d",
+                       offset, last_extra_edge, results[first].final_ack_edge, results[second].first_edge));
+      end
+      expect_first(first, agent_bit(10), $sformatf("offset %0d first INV", offset));
+      expect_first(second, agent_bit(20), $sformatf("offset %0d second INV", offset));
+      if (results[second].completed && (results[second].final_ack_edge <= results[second].first_edge ||
+                                        results[second].complete_edge <= results[second].final_ack_edge)) begin
+        fail($sformatf("offset %0d: the second INV completed at edge %0d, before the ack of agent 20 due at edge %0d",
+                       offset, results[second].complete_edge, results[second].first_edge + 12));
+      end
+      expect_status(second, 2'b00, $sformatf("offset %0d second INV", offset));
+    end
+    wait_idle();
+    check_counters(1'b0, "extra ack before the next owner's multicast");
+    check_end();
+  endtask
+
+  // Eight rounds on one port, each of which ends with more acks than agents targeted. A round
+  // that kept its completion credit would leave the port without any for the NOTE after them.
+  task automatic case_extra_ack_past_count();
+    logic [45:0] address;
+    int serial;
+    check_begin("extra_ack_past_count");
+    round_trip = 10;
+    for (int k = 0; k < 8; k++) begin
+      address = directed_line(k, 190 + k, 14, 2);
+      note_and_settle(2, address, 4 + k);
+      note_and_settle(2, address, 24 + k);
+      serial = send(2, INV, address, 60, 2);
+      wait_first(serial, 40);
+      if (results[serial].first_seen) begin
+        send_extra_ack(44 + k, results[serial].collector, results[serial].first_edge + 5, k % 2 == 0);
+      end
+      wait_result(serial, 200);
+      wait_cycles(4);
+
+      expect_first(serial, agent_bit(4 + k) | agent_bit(24 + k), $sformatf("round %0d", k));
+      if (results[serial].final_ack_edge != results[serial].first_edge + 10 || last_extra_edge != results[serial].first_edge + 5) begin
+        fail($sformatf("setup, round %0d: multicast at edge %0d, extra ack at %0d and last ack at %0d",
+                       k, results[serial].first_edge, last_extra_edge, results[serial].final_ack_edge));
+      end
+      if (results[serial].collector != 0) begin
+        fail($sformatf("round %0d: collector %0d given with every collector free, expected 0", k, results[serial].collector));
+      end
+    end
+
+    // the port still takes a NOTE and an INV
+    address = directed_line(3, 199, 14, 2);
+    serial = send(2, NOTE, address, 7);
+    wait_accepted(serial, 100);
+    wait_cycles(6);
+    serial = send(2, INV, address, 8, 1);
+    wait_result(serial, 200);
+    expect_first(serial, agent_bit(7), "INV after the eight rounds");
+    expect_status(serial, 2'b00, "INV after the eight rounds");
+    if (results[serial].collector != 0) fail($sformatf("INV after the eight rounds: collector %0d, expected 0", results[serial].collector));
+    settle();
+    check_counters(1'b0, "extra ack past the count");
     check_end();
   endtask
 
