@@ -764,7 +764,7 @@ module saffron_dir_tb;
                                        WORKLOAD_TAG + 29'(random_below(2)), port);
       end
       GEN_WORKLOAD: begin
-        if (random_chance(5) && pick_invalidating(port, 4096, 1'b0, request)) begin
+        if (random_chance(workload_invalidating_pct) && pick_invalidating(port, 4096, 1'b0, request)) begin
           generated[port]++;
           return 1'b1;
         end
@@ -1852,6 +1852,13 @@ module saffron_dir_tb;
     int banks_before [8];
     int window;
     int total;
+    int ready_low;
+    int completion_held;
+    int lane_held;
+    int awaiting;
+    int collecting;
+    int port_open [4];
+    int port_awaiting [4];
     logic [31:0] writebacks;
     logic [31:0] dropped;
     window = 4000;
@@ -1863,10 +1870,42 @@ module saffron_dir_tb;
     invalidating_before = completed_nonzero;
     acks_before = acks_delivered;
     for (int b = 0; b < 8; b++) banks_before[b] = bank_lookups[b];
-    wait_cycles(window);
+    ready_low = 0;
+    completion_held = 0;
+    lane_held = 0;
+    awaiting = 0;
+    collecting = 0;
+
+    // Held ports, read at the pins. A port with ready low and eight invalidating requests open has
+    // no completion credit left. With four awaiting their first multicast its lane credits may be gone.
+    for (int c = 0; c < window; c++) begin
+      tick();
+      port_open = '{default: 0};
+      port_awaiting = '{default: 0};
+      for (int s = 0; s < SLOTS; s++) begin
+        if (!slots[s].used) continue;
+        port_open[slots[s].port]++;
+        if (slots[s].count == 0) continue;
+        if (slots[s].state == WAIT_FIRST) port_awaiting[slots[s].port]++;
+        else if (slots[s].state != DECIDED) collecting++;
+      end
+      for (int p = 0; p < 4; p++) begin
+        awaiting += port_awaiting[p];
+        if (req_ready[p]) continue;
+        ready_low++;
+        if (port_open[p] >= 8) completion_held++;
+        else if (port_awaiting[p] >= 4) lane_held++;
+      end
+    end
+
     $display("FIGURE sustained_lookups_per_cycle %0.3f", real'(lookup_count - baseline) / real'(window));
     $display("INFO workload: %0.3f collections and %0.3f acks per cycle in the window",
              real'(completed_nonzero - invalidating_before) / real'(window), real'(acks_delivered - acks_before) / real'(window));
+    $display("INFO workload: on average %0.2f requests await their first multicast and %0.2f collections their last ack",
+             real'(awaiting) / real'(window), real'(collecting) / real'(window));
+    $display("INFO workload: req_ready low in %0.1f%% of port cycles, %0.1f%% with eight invalidating requests open, %0.1f%% else with four awaiting a multicast",
+             100.0 * real'(ready_low) / real'(4 * window), 100.0 * real'(completion_held) / real'(4 * window),
+             100.0 * real'(lane_held) / real'(4 * window));
     check_begin("C3");
     total = lookup_count - baseline;
     for (int b = 0; b < 8; b++) begin
@@ -3167,6 +3206,7 @@ module saffron_dir_tb;
   // RUN SELECTION
   real watchdog_ns = 400000.0;
   int workload_exact_min = 0;
+  int workload_invalidating_pct = 5;
   int saturation_exact_min = 0;
 
   initial begin
@@ -3178,6 +3218,7 @@ module saffron_dir_tb;
     if (!$value$plusargs("steps=%d", steps)) steps = 400;
     if (!$value$plusargs("cycles=%d", cycles)) cycles = 16000;
     void'($value$plusargs("workload_exact_min=%d", workload_exact_min));
+    void'($value$plusargs("workload_invalidating_pct=%d", workload_invalidating_pct));
     void'($value$plusargs("saturation_exact_min=%d", saturation_exact_min));
     $display("INFO test %s, clk period %0.3f ns", test_name, period_ns);
     clear_slots();
