@@ -252,6 +252,13 @@ Holding falls short of the specification's 3.0, so the slice drops. Predictor up
 lookup waits for one. The workload keeps invalidations at 5%, about 0.16 a cycle, inside what even 16
 collectors carry, so that its figure measures the lookup path. The bench reports the drop share.
 
+The specification's 3.0 is met at that 5% share only. With the share raised and the workload otherwise
+kept, run r34 measured 2.7 lookups a cycle at 7%, 2.0 at 10% and 1.5 to 1.6 at 13%, the share at which
+the specification's 0.4 invalidating requests a cycle meet three lookups. From 10% on all 16 collectors
+are busy, and the requests that wait for one keep their port's credits, so the port is not ready for
+NOTEs either. A build with 32 collectors reached 2.1 at 13%, because a port with all eight completion
+credits taken is held just the same.
+
 
 Clocks, resets and modes
 ------------------------

@@ -36,3 +36,4 @@ r30,1ab1668,make signoff (clean clone; one uninterrupted run; release bars at a2
 t31,6661582,global-route replay on r30's tree database (the stage's script with a timing report after each repair step added; not committed; 3 threads),-24.7,,10.0,0,,,"+1.40 ps after setup repair, hold repair, slew repair and legalisation; -24.70 ps only after global_route -end_incremental: a 62-load BUFx10 net's wire to one OA222x2 input 41.6 to 72.2 ps (pin slew 149.6 to 227.0 ps); a second setup repair after the reroute stopped with EST-0104; flow unchanged"
 r31,6661582,make signoff (clean clone beside the locked limits; one uninterrupted run; release bars on its build),7.1,0,4.7,0,0,35255,"SIGNOFF PASS: 29 passed (lock and rebuilt pass; record not applicable in a --record run, runs/signoff.csv unchanged); OWN CHECKS PASS; DEF, netlist, timing models and LEF byte-equal to r30's; clk 374.8 to 419.5 ps at SS (skew 44.70); hold buffers 1,827 / 182 / 80; 2 h 59 min with t31 beside it"
 t32,0d62dac,"global-route replay with a second incremental repair round (runs/t32-global-route-round2.tcl; fresh clone, 12 threads; no database saved)",-2.4,-2.5,10.0,,,35258,"first round as the flow: -24.70 ps, TNS -40.21 (equal to r30 and r31); second round, estimated on the rerouted guides: +0.52 after setup repair (3 buffers, 27 resizes), -2.38 after slew repair, legalisation and reroute; slew report with test nets free empty (3 pins over before); flow unchanged"
+r34,92612c5,"RTL simulation (workload run, invalidating share 5, 7, 10 and 13%; 16 collectors and a 32-collector measurement build)",,,,,,,"lookups a cycle at 5, 7, 10 and 13% with 16 collectors: 3.067 to 3.148, 2.702 to 2.713, 1.999 to 2.002, 1.506 to 1.567; with 32: 3.119 to 3.147, 2.808 to 2.911, 2.463 to 2.513, 2.074 to 2.115 (seeds 1 and 2, 1 to 4 at 5%); 16 collectors all busy from 10% (15.79 and the free cycle), collections level at 0.20 to 0.21 a cycle; with 32, ports lack a completion credit in 27.7% of their cycles at 13% (1.3% at 5%); default seed unchanged at 3.104"

@@ -52,6 +52,12 @@ Open (rows in `signoff/pending`):
   bank training (run r24). Two changes measured outside the frozen RTL (branch
   `collector-prototypes`) lift it to 0.238. They alter the interface note's collection rules and are
   not taken into this release.
+- The specification's 3.0 sustained lookups a cycle are met on the interface note's workload, whose
+  share of invalidating requests is 5%, and missed above it (run r34). At 13%, the share that the
+  specification's collector sizing implies, the slice makes 1.51 to 1.57 lookups a cycle. Its 16
+  collectors are all busy, and the requests waiting for one keep their port's credits, so ready falls
+  for NOTEs too. With 32 collectors it makes 2.07 to 2.12, because a port with all eight completion
+  credits taken is not ready either.
 
 Weaknesses found along the way:
 - Two control mutants survive, in orders that the specification leaves free (run r02, drawn again
@@ -132,8 +138,9 @@ own checks on its build, whose figures equal r30's) unless another run is named.
 | scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r31 own checks | closed |
 | lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r31 bench | closed |
 | peak lookups per cycle | at least 4.0 | 4.000 | r31 bench | closed |
-| sustained lookups per cycle | at least 3.0 | 3.104, with 11.07% of predictor updates dropped | r31 bench | closed |
+| sustained lookups per cycle on the interface note's workload (5% invalidating requests) | at least 3.0 | 3.104, with 11.07% of predictor updates dropped (3.067 to 3.148 over seeds 1 to 4 in r34) | r31 bench | closed |
 | invalidating requests carried per cycle | 0.4 (for 24 collectors) | 0.206 at 16 collectors | r31 bench | missed, see below |
+| sustained lookups per cycle above 5% invalidating requests, uniform addresses | at least 3.0 | 2.70 to 2.71 at 7%, 2.00 at 10% and 1.51 to 1.57 at 13% (2.81 to 2.91, 2.46 to 2.51 and 2.07 to 2.12 in a measurement build with 32 collectors). 13% is the share at which the specification's 0.4 invalidating requests a cycle meet three lookups. The 16 collectors are all busy from 10% on, and the requests waiting for one keep their port's credits. With 32, a port with all eight completion credits taken holds back its NOTEs as well | r34 | missed |
 | cells | about 50,000 (limit 100,000) | 85,171 synthesized; 91,667 placed with tree, repair and hold buffers (2,089 hold buffers) | r31 | over the estimate, within the limit |
 | SLVT share | at most 28% | 10.11% of the final cells (9,264; the tree's 1,270 buffers among them) | r31 own checks | closed |
 | outline | 1.6:1, 53% at the start | die 322.368 x 201.48 um (1.600:1, 64,951 um2 against the goal of 65,454); core 317.844 x 198.72 um, 52.99% at the start, 55.4% routed | r31 | closed |
