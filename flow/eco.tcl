@@ -27,7 +27,24 @@ report_tns
 
 # SETUP BY THRESHOLD SWAPS
 # The three flavours of a cell share footprint and pins, so a swap moves nothing and keeps every wire.
-repair_timing -setup -sequence vt_swap -match_cell_footprint -setup_margin 5 -repair_tns 100
+# The swap list carries masters only, so pin swaps are left out. The repair's last pass still sizes
+# cells (the kit's Liberty gives no footprints to match): any change that is not another flavour of
+# the same cell is taken back here, before the list is written (flow/eco_modes.tcl, swap_cell).
+repair_timing -setup -sequence vt_swap -match_cell_footprint -skip_pin_swap -setup_margin 5 -repair_tns 100
+set resized 0
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {![dict exists $start_masters $name]} {
+    error "ECO: the setup repair added $name"
+  }
+  set base [dict get $start_masters $name]
+  set master [[$inst getMaster] getName]
+  if {$master ne $base && ([vt_rank $master] eq "" || [vt_master_name $base [vt_rank $master]] ne $master)} {
+    $inst swapMaster [[ord::get_db] findMaster $base]
+    incr resized
+  }
+}
+puts "ECO: $resized cells that the setup repair sized taken back"
 report_worst_slack -max
 
 # HOLD BY THRESHOLD SWAPS

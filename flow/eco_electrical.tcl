@@ -41,6 +41,24 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin 5
 read_mode func
 
+# SETUP AND HOLD ON THE EXTRACTED WIRES
+# The threshold swaps after routing (flow/eco.tcl) keep each cell's size and wires. In run r33 they
+# left a bank's merge register 1.2 ps short of setup at SS, and a scan input's path (the port, then a
+# hold buffer already of the slowest flavour) 2.9 ps short of hold at FF, which no swap can lengthen.
+# Cells are therefore sized here for setup, with the swaps' 5 ps margin doubled, and hold buffers
+# added with the flow's 10 ps margin; any change sends every net back to the router below. Buffering,
+# buffer removal, cloning and pin swaps are left out of the setup repair, since they would change
+# nets whose extracted wires the repair goes on reading.
+report_worst_slack -max
+report_worst_slack -min
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_pin_swap -skip_buffering \
+  -skip_buffer_removal -skip_gate_cloning
+add_memory_hold_margin
+repair_timing -hold -hold_margin 10 -max_buffer_percent 5
+read_mode func
+report_worst_slack -max
+report_worst_slack -min
+
 # NEW AND RESIZED CELLS PLACED
 # Every other cell is locked, so that legalization moves only what the repair added or resized.
 set locked {}

@@ -20,10 +20,23 @@ proc read_swap_list {path} {
   return $swaps
 }
 
+# A swap on the routed database keeps the cell's place and wires, so only another threshold flavour of
+# the same cell, of the same width, is taken. In run r33 the setup repair's last pass made three AO32x1
+# into AO32x2 (432 to 486 nm wide); made on the routed database, they left 16 nets open and the
+# cells overlapping their neighbours.
 proc swap_cell {name master_name} {
   set inst [[ord::get_db_block] findInst $name]
   set master [[ord::get_db] findMaster $master_name]
-  if {$inst eq "NULL" || $master eq "NULL" || ![$inst swapMaster $master]} {
+  if {$inst eq "NULL" || $master eq "NULL"} {
+    error "ECO: cannot make $name a $master_name"
+  }
+  set old [$inst getMaster]
+  set rank [vt_rank $master_name]
+  if {$rank eq "" || [vt_rank [$old getName]] eq "" || [vt_master_name [$old getName] $rank] ne $master_name
+      || [$old getWidth] != [$master getWidth] || [$old getHeight] != [$master getHeight]} {
+    error "ECO: $name would go from [$old getName] to $master_name, which is not a threshold swap of the same cell"
+  }
+  if {![$inst swapMaster $master]} {
     error "ECO: cannot make $name a $master_name"
   }
 }
