@@ -97,15 +97,16 @@ clock against the block's insertion delay at the port registers:
 =====================================================  =====================================  ======
 figure                                                 value                                  run
 =====================================================  =====================================  ======
-``clk`` skew between the port registers (sign-off)     16.9 ps                                r30
-``clk`` insertion at every register, SS                374.8 to 419.5 ps                      r30
-``clk`` insertion at the memories, SS                  350.3 to 373.1 ps                      r30
-``clk`` insertion at the port registers, SS            377.7 to 406.2 ps, mean 389.9 ps,      r30
+``clk`` skew between the port registers (sign-off)     57.4 ps                                r35
+``clk`` insertion at every register, SS                374.4 to 474.6 ps                      r35
+``clk`` insertion at the memories, SS                  339.1 to 386.9 ps                      r35
+``clk`` insertion at the port registers, SS            374.4 to 425.4 ps, mean 398.1 ps,      r35
                                                        over 1,424 registers
-``cfg_clk`` insertion at the port registers, SS        406.9 to 410.7 ps over 32 registers    r30
+``cfg_clk`` insertion at the port registers, SS        461.1 to 465.9 ps over 32 registers    r35
 =====================================================  =====================================  ======
 
-The insertion figures at the port registers come from the routed database with its extracted
+In r35 the skew over all registers, 100.22 ps at SS, is over the project's own limit of 60 ps, and
+the latest insertion over its 450 ps (README, Status). The insertion figures at the port registers come from the routed database with its extracted
 parasitics, and count the registers that a port reaches through buffers and inverters alone. The timing models carry
 the insertion in their arcs.
 
@@ -264,24 +265,23 @@ Each view is read back once in a fresh session of its own tool by ``make read-ba
 both Liberty files, the netlist (linked against the kit), the SPEF on that netlist, each mode's SDC
 and the pin-order file against the placed pins in OpenROAD, and the GDS in KLayout in batch mode. The
 read-back fails on a missing view, a read error, a reserved M7 track under an obstruction, or a pin
-placed off the edge and layer of the pin-order file. On the views of run r30 every view read back:
+placed off the edge and layer of the pin-order file. On the views of run r35 every view read back:
 
 =========  ==================================================================================
-view       read back (run r30)
+view       read back (run r35)
 =========  ==================================================================================
 LEF        322.368 x 201.480 um, class BLOCK, 752 signal pins, VDD and VSS on M9, obstructions
            on M1 to M8, 0 of 1,679 reserved M7 tracks under an obstruction
 Liberty    slow and fast, cell ``saffron_dir``, 805 pins, clock pins ``cfg_clk`` and ``clk``
-netlist    254,320 instances with fill and taps, 22 macros, 752 ports
-SPEF       633 drivers without parasitics (constant and unloaded nets), none partial
+netlist    255,616 instances with fill and taps, 22 macros, 752 ports
+SPEF       649 drivers without parasitics (constant and unloaded nets), none partial
 SDC        func: ``clk`` 1,250 ps and ``cfg_clk`` 10,000 ps; shift: ``scan_clk`` 10,000 ps
 pins       752 signal pins as in the pin-order file (north 286, south 122, west 344)
-GDS        322.368 x 201.480 um, 234 cells, 45 layers; the four memory cells have no shapes
+GDS        322.368 x 201.480 um, 232 cells, 45 layers; the four memory cells have no shapes
 =========  ==================================================================================
 
-The views come from run r30 (release 1.1), whose build passed the release bars at a2d67f6; its
-clock tree is SLVT, and the timing models carry its insertion. Run r31, one uninterrupted
-``make signoff`` from a clean clone of 6661582, rebuilt them byte for byte and gave SIGNOFF PASS. Clock skew and insertion are within the
-project's own limits (README, Status). The README lists what is
-still open, the collector carry rate among it, a target of the specification that no sign-off check
-judges.
+The views come from run r35, the layout of the present RTL, whose build gave SIGNOFF PASS at
+14d24c4; its release bars were not run. Their LEF and pin files equal those of r30 (release 1.1,
+the RTL before the collector and request-port repair), and their timing models are new. The README
+lists what is still open, the collector carry rate among it, a target of the specification that no
+sign-off check judges.

@@ -5,6 +5,27 @@ The changes that moved the block from one sign-off run to the next, each with wh
 records in this folder give the tool's lines and the figures before and after.
 
 
+Since r31
+---------
+
+- Collectors take an ack only after the first multicast handshake of their current owner: a flag per
+  collector, set one edge after that handshake and cleared at allocation and at release, qualifies
+  the decode and the count. They decide once the count reaches the number of agents targeted, also
+  when an extra ack takes it past. An extra ack no longer counts for the next owner of its ID, nor
+  stalls a collector and its port's completion credit (0939631; bench cases in the stray_acks run,
+  4c70318). Lookup latency, peak and sustained lookups and the carry rate are unchanged.
+- The request ports accept on ``req<p>_valid`` and the ready register alone; only the handshake
+  outputs see the reset synchronizer's asynchronous output (0939631). An own check traces that output
+  through the RTL (a5ab9e0).
+- The threshold-swap ECO keeps to flavour swaps: pin swaps are left out, a size change by the
+  repair's last pass is taken back, and the swap list refuses one. In r33 three cells sized on the
+  routed database left 16 nets open. Sizing for setup and hold buffers come in the electrical ECO,
+  before the last route, where any change already sends every net to the router (1b0a1e3). The
+  layout of the repaired RTL (r33 through detailed routing, r35 from the ECO on) gives SIGNOFF PASS at
+  +3.8 ps setup, but that second route, which lays the clock's wires again too, took ``clk`` skew
+  from 44.70 to 100.22 ps at SS, over the project's 60 ps.
+
+
 Since r30
 ---------
 
