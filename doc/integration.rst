@@ -97,7 +97,7 @@ clock against the block's insertion delay at the port registers:
 =====================================================  =====================================  ======
 figure                                                 value                                  run
 =====================================================  =====================================  ======
-``clk`` skew between the port registers (sign-off)     57.4 ps                                r35
+``clk`` skew between the port registers (sign-off)     57.3 ps                                r35
 ``clk`` insertion at every register, SS                374.4 to 474.6 ps                      r35
 ``clk`` insertion at the memories, SS                  339.1 to 386.9 ps                      r35
 ``clk`` insertion at the port registers, SS            374.4 to 425.4 ps, mean 398.1 ps,      r35

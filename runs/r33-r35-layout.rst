@@ -100,7 +100,7 @@ setup, worst over modes and corners         +3.805 ps (func, SS)       +7.106 ps
 hold, functional, SS / TT / FF              +27.1 / +16.5 / +8.46 ps   +24.4 / +16.2 / +8.04 ps
 hold, shift, SS / TT / FF                   +3.92 / +11.7 / +2.87 ps   +15.3 / +12.8 / +4.66 ps
 clock slew, worst pin                       59.2 ps (limit 60)         40.3 ps
-skew at the port registers, clk             57.4 ps (limit 62.5)       16.9 ps
+skew at the port registers, clk             57.3 ps (limit 62.5)       16.9 ps
 sign-off's clock skew figure                95.0 ps                    not recorded here
 power on the workload                       97.96 mW                   98.25 mW
 static IR drop, VDD / VSS                   1.42% / 0.87%              1.42% / 0.87%
@@ -116,7 +116,7 @@ The bench figures are those of the RTL before the repair: latency 8 cycles at ev
 sustained 3.104 on the interface note's workload with 11.07% of updates dropped, 0.206 invalidating
 requests a cycle. The surviving mutants are 104 and 112, as before.
 
-The clock slew and the port-register skew are within their limits by 0.8 and 5.1 ps. The second
+The clock slew and the port-register skew are within their limits by 0.8 and 5.2 ps. The second
 route laid every wire again, the clock's too, along guides from the electrical ECO's session. Its
 global route uses a layer adjustment of 0.25, against the settings of the flow's global-route
 stage. The guides were not compared, so it is not known whether they caused the change.

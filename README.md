@@ -50,7 +50,7 @@ are now r35's; no release has been made from them, since their release bars have
 Open (rows in `signoff/pending`):
 - The own clock check fails on r35 (above): `clk` skew 100.22 ps at SS and 77.87 ps at FF against
   60, latest `clk` register 474.63 ps against 450, latest `scan_clk` register 632.92 ps against 600.
-  Sign-off's clock figures pass (slew 59.2 ps against 60, port-register skew 57.4 ps against
+  Sign-off's clock figures pass (slew 59.2 ps against 60, port-register skew 57.3 ps against
   62.5). The electrical ECO's second route takes out every wire, the clock's included, and routes
   the nets again along guides from its own session; the clock nets' guides and wires of r33 and r35
   were not compared. The next layout should route only the signal nets again, or make the sizing and
@@ -80,7 +80,7 @@ Weaknesses found along the way:
 - Margins are thin in r35: shift-mode hold +2.87 ps at FF and +3.92 ps at SS, functional hold
   +8.46 ps at FF, setup +3.8 ps. The second full route also moved the clock: sign-off's worst clock
   slew went from 40.3 ps (r31) to 59.2 ps against its 60 ps, and the port-register skew from 16.9 to
-  57.4 ps. Every wire, the clock's included, was routed again along the guides of the electrical
+  57.3 ps. Every wire, the clock's included, was routed again along the guides of the electrical
   ECO's session, whose global route uses its own layer adjustment of 0.25; whether that is the cause
   was not traced.
 - The flow's shift-mode timing read the path from `scan_in[7]` to the first flop of its chain at no
@@ -146,7 +146,7 @@ is named.
 | core clock, setup at SS with 5% OCV and 35 ps uncertainty | 800 MHz, slack >= 0 | +3.8 ps worst over both modes and every corner (bank 6, merge_valid); -41.4 ps after the first route, -3.0 ps after sizing and the second route, then 3 threshold swaps | r35 | closed |
 | hold at FF and SS, 8 ps uncertainty | slack >= 0 | shift +3.92 ps (SS), +2.87 ps (FF); functional +27.1 ps (SS), +8.46 ps (FF) | r35 | closed, thin in shift mode |
 | register clock and scan shift clock | 100 MHz, asynchronous | constrained; sign-off's sdc, constrained and exceptions checks pass | r35 | closed |
-| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 57.4 ps at most (16.9 ps in r31) | r35 | closed |
+| port budgets (500, 560, 625 ps; 4 ns) | as specified | sign-off's sdc check passes; port-register skew 57.3 ps at most (16.9 ps in r31) | r35 | closed |
 | scan | 16 balanced chains | 16 chains of 1,229 or 1,230 flops, stitched along the clock tree; the shift simulation passes through every chain | r35 own checks | closed |
 | lookup latency, every bank | at most 8 cycles | 8 at each of banks 0 to 7, on RTL and on the final netlist | r35 bench | closed |
 | peak lookups per cycle | at least 4.0 | 4.000 | r35 bench | closed |
