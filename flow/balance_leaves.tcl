@@ -106,10 +106,28 @@ proc pin_iterm {name} {
   return [$inst findITerm [string range $name [expr {$slash + 1}] end]]
 }
 
-# Each memory clock pin that arrives later than its target less half a stage is moved to the input
-# net of the buffer that drives it, pass by pass, so that a stage can then bring it to its target.
-# A pin is never moved past a clock gate or the clock mux: it stops below a driver that is not a buffer.
-proc lift_memory_pins {groups target {passes 6}} {
+# Each memory clock pin that arrives later than its target less half a stage is moved up the tree,
+# one level a pass, so that a stage can then bring it to its target. A memory clock pin loads its net
+# with 25 fF, as much as some 50 flop clock pins. Three of them lifted straight onto one level-4 net
+# of the tree made 107 ps from that net's driver to the next buffer's output, and the leaves below it
+# ended up to 90 ps after the rest: 484 to 602 ps after balancing (tree of run r33). The pin is therefore lifted behind a stage of its
+# own: on its first lift it moves to a new stage whose input hangs on the net above its leaf, and on
+# each later lift that stage's input moves one net further up. The stage stands beside the driver of
+# the net that it hangs on, so that the tree's net carries one buffer input and next to no wire, and
+# the stage drives the memory's wire. A pin or stage is never moved past a clock gate or the clock
+# mux: it stops below a driver that is not a buffer.
+set balance_memory_stage_cell BUFx12_ASAP7_75t_L
+set balance_memory_stages 0
+
+proc place_beside {inst other} {
+  lassign [$other getLocation] x y
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc lift_memory_pins {groups target {passes 8}} {
+  global balance_memory_stage_cell balance_memory_stages
+  set block [ord::get_db_block]
   set moved 0
   for {set pass 1} {$pass <= $passes} {incr pass} {
     set lifted 0
@@ -128,8 +146,39 @@ proc lift_memory_pins {groups target {passes 6}} {
           continue
         }
         set upper [[$driver findITerm A] getNet]
-        $iterm disconnect
-        $iterm connect $upper
+        set upper_driver [net_driver $upper]
+        if {[string match clock_balance_buf_mem* [$driver getName]]} {
+          # The pin's own stage moves up: its input goes to the net above.
+          if {$upper_driver eq "" || ![string match BUF* [[$upper_driver getMaster] getName]]} {
+            continue
+          }
+          set above [[$upper_driver findITerm A] getNet]
+          set input [$driver findITerm A]
+          $input disconnect
+          $input connect $above
+          set above_driver [net_driver $above]
+          if {$above_driver ne ""} {
+            place_beside $driver $above_driver
+          }
+        } else {
+          # First lift: the pin leaves its leaf for a stage of its own on the net above. The stage is
+          # made in the database, as the pins are moved, and timed at the next estimate: a buffer
+          # inserted by the resizer between such moves stopped the estimate with EST-0104.
+          set name clock_balance_buf_mem_$balance_memory_stages
+          set stage [odb::dbInst_create $block [[ord::get_db] findMaster $balance_memory_stage_cell] $name]
+          set stage_net [odb::dbNet_create $block clock_balance_net_mem_$balance_memory_stages]
+          $stage_net setSigType CLOCK
+          incr balance_memory_stages
+          [$stage findITerm A] connect $upper
+          $iterm disconnect
+          $iterm connect $stage_net
+          [$stage findITerm Y] connect $stage_net
+          if {$upper_driver ne ""} {
+            place_beside $stage $upper_driver
+          } else {
+            place_beside $stage $driver
+          }
+        }
         incr lifted
       }
     }
@@ -149,8 +198,9 @@ proc lift_memory_pins {groups target {passes 6}} {
   }
   if {[llength $arrivals]} {
     set arrivals [lsort -real $arrivals]
-    puts [format "memory clock pins: %d moves up the tree; %d pins now %.1f to %.1f ps, against their target of %.1f" \
-      $moved [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] [expr {$target - $::balance_memory_lead}]]
+    puts [format "memory clock pins: %d moves up the tree behind %d stages of their own; %d pins now %.1f to %.1f ps, against their target of %.1f" \
+      $moved $balance_memory_stages [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+      [expr {$target - $::balance_memory_lead}]]
   }
 }
 
