@@ -25,6 +25,13 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# CLOCK TAILS
+# The last clock cells in front of the core clock's earliest and latest registers take another
+# flavour (flow/eco_modes.tcl, trim_clock_tails), before the data swaps below.
+trim_clock_tails clk
+report_worst_slack -max
+report_worst_slack -min
+
 # SETUP BY THRESHOLD SWAPS
 # The three flavours of a cell share footprint and pins, so a swap moves nothing and keeps every wire.
 # The swap list carries masters only, so pin swaps are left out. The repair's last pass still sizes

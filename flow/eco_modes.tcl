@@ -393,3 +393,149 @@ proc eco_check_modes {base_masters {modes {func shift}} {rounds 4}} {
     }
   }
 }
+
+# CLOCK TAILS BY THRESHOLD SWAPS (called by flow/eco.tcl)
+# On the routed wires the core clock's registers spread wider than on the tree's estimate: in run r36
+# after detailed routing, clk reached 98% of them within 381.6 to 421.4 ps at SS, but the earliest
+# at 375.7 ps (the 15 flops behind one clone of an issue lane's output gate) and the latest at
+# 434.9 ps (bank flops behind two balancing stages), a skew of 59.26 ps against the project's 60.
+# Here the last clock cell in front of a tail's registers takes another flavour of the same cell:
+# one step faster where every register that it clocks lies above the 99th percentile of the
+# arrivals, one step slower where every one lies below the 1st. A flavour keeps footprint and pins,
+# so no wire moves. A pass is kept only where the spread falls and neither worst slack drops below
+# zero, or below its value before the pass where it was already negative; otherwise it is undone and
+# the trimming ends. The setup and hold swaps of the ECO come after it and time the new arrivals.
+
+proc tail_flavour {master_name step} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $master_name -> base flavour]} {
+    return "NULL"
+  }
+  set rank [expr {[lsearch {SL L R} $flavour] + $step}]
+  if {$rank < 0 || $rank > 2} {
+    return "NULL"
+  }
+  return [[ord::get_db] findMaster "${base}_ASAP7_75t_[lindex {SL L R} $rank]"]
+}
+
+# Late rise arrival at each flop clock pin of the clock, with the cell that drives the pin's net.
+proc tail_register_arrivals {clock} {
+  set rows {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match SDF* $master] && ![string match DFF* $master]} {
+      continue
+    }
+    set iterm [$inst findITerm CLK]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set pin [get_pins -quiet "[$inst getName]/CLK"]
+    if {$pin eq ""} {
+      error "clock tails: no timing pin for [$inst getName]/CLK"
+    }
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] != 1 || [get_name [lindex $clocks 0]] ne $clock} {
+      continue
+    }
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "clock tails: [$inst getName]/CLK has no rise arrival of $clock"
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    lappend rows [list $arrival $driver]
+  }
+  if {![llength $rows]} {
+    error "clock tails: no register of $clock"
+  }
+  return [lsort -real -index 0 $rows]
+}
+
+proc tail_worst_slack {min_max} {
+  set worst ""
+  foreach corner {slow fast} {
+    set slack [expr {[sta::worst_slack_scene [sta::find_scene $corner] $min_max] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc trim_clock_tails {clock {passes 3}} {
+  set rows [tail_register_arrivals $clock]
+  set spread [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
+  set setup [tail_worst_slack max]
+  set hold [tail_worst_slack min]
+  puts [format "clock tails: %s registers %.1f to %.1f ps (spread %.2f ps); setup %+.2f ps, hold %+.2f ps" \
+    $clock [lindex $rows 0 0] [lindex $rows end 0] $spread $setup $hold]
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    set count [llength $rows]
+    set low [lindex $rows [expr {$count / 100}] 0]
+    set high [lindex $rows [expr {$count * 99 / 100}] 0]
+    # Each driver with the arrivals of its registers: the earliest and the latest.
+    set drivers [dict create]
+    foreach row $rows {
+      lassign $row arrival driver
+      if {$driver eq ""} {
+        continue
+      }
+      if {[dict exists $drivers $driver]} {
+        lassign [dict get $drivers $driver] earliest latest
+        dict set drivers $driver [list [expr {min($earliest, $arrival)}] [expr {max($latest, $arrival)}]]
+      } else {
+        dict set drivers $driver [list $arrival $arrival]
+      }
+    }
+    set swaps {}
+    dict for {driver range} $drivers {
+      lassign $range earliest latest
+      set master [[$driver getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} {
+        continue
+      }
+      if {$earliest > $high} {
+        set step -1
+      } elseif {$latest < $low} {
+        set step 1
+      } else {
+        continue
+      }
+      set new [tail_flavour $master $step]
+      if {$new ne "NULL"} {
+        lappend swaps $driver $master
+        $driver swapMaster $new
+      }
+    }
+    if {![llength $swaps]} {
+      break
+    }
+    set new_rows [tail_register_arrivals $clock]
+    set new_spread [expr {[lindex $new_rows end 0] - [lindex $new_rows 0 0]}]
+    set new_setup [tail_worst_slack max]
+    set new_hold [tail_worst_slack min]
+    set kept [expr {$new_spread < $spread - 0.1 && $new_setup >= min($setup, 0.0) && $new_hold >= min($hold, 0.0)}]
+    puts [format "clock tails pass %d: %d clock cells swapped, %.1f to %.1f ps (spread %.2f ps); setup %+.2f ps, hold %+.2f ps; %s" \
+      $pass [expr {[llength $swaps] / 2}] [lindex $new_rows 0 0] [lindex $new_rows end 0] $new_spread \
+      $new_setup $new_hold [expr {$kept ? "kept" : "undone"}]]
+    if {!$kept} {
+      foreach {driver master} $swaps {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+      }
+      break
+    }
+    incr total [expr {[llength $swaps] / 2}]
+    set rows $new_rows
+    set spread $new_spread
+    set setup $new_setup
+    set hold $new_hold
+  }
+  puts [format "clock tails: %d clock cells swapped; %s registers %.1f to %.1f ps (spread %.2f ps)" \
+    $total $clock [lindex $rows 0 0] [lindex $rows end 0] $spread]
+  return $total
+}
