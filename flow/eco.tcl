@@ -54,6 +54,14 @@ foreach inst [[ord::get_db_block] getInsts] {
 puts "ECO: $resized cells that the setup repair sized taken back"
 report_worst_slack -max
 
+# SETUP BY USEFUL SKEW
+# Where setup is still missed, the clock cell in front of the capturing register goes one flavour
+# slower (flow/eco_modes.tcl, useful_skew_swaps), while clk's registers keep within 50 ps of one
+# another at SS, 10 ps inside the project's skew limit.
+useful_skew_swaps clk 50.0
+report_worst_slack -max
+report_worst_slack -min
+
 # HOLD BY THRESHOLD SWAPS
 source flow/hold_swaps.tcl
 proc setup_ok_here {pin slack_ps} {

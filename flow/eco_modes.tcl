@@ -539,3 +539,75 @@ proc trim_clock_tails {clock {passes 3}} {
     $total $clock [lindex $rows 0 0] [lindex $rows end 0] $spread]
   return $total
 }
+
+# SETUP BY USEFUL SKEW (called by flow/eco.tcl)
+# In run r36 the data swaps left bank 6's merge register 4.03 ps short of setup at SS. Its clock arrived
+# 54 ps before that of the lookup register that launches the path, near the early end of the core
+# clock's registers. The clock cell in front of each register that still misses setup therefore takes
+# one flavour slower, which delays the capture edge of every register on that cell. A swap is kept
+# only where the worst setup slack rises, the worst hold slack stays at least 5 ps or at its value
+# before, and the core clock's registers still spread over no more than max_spread_ps at SS.
+proc useful_skew_swaps {clock max_spread_ps {passes 3}} {
+  set total 0
+  for {set pass 1} {$pass <= $passes} {incr pass} {
+    sta::with_output_to_variable report [list report_checks -path_delay max -slack_max 0 \
+      -group_path_count 100 -format end]
+    set drivers [dict create]
+    foreach line [split $report "\n"] {
+      if {![regexp {^(\S+)\s.*\((VIOLATED|MET)\)\s*$} $line -> name]} {
+        continue
+      }
+      set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]]
+      if {$pin eq ""} {
+        continue
+      }
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+      set clock_iterm [$inst findITerm CLK]
+      if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} {
+        continue
+      }
+      foreach other [[$clock_iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          dict set drivers [$other getInst] 1
+        }
+      }
+    }
+    set kept 0
+    foreach driver [dict keys $drivers] {
+      set master [[$driver getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} {
+        continue
+      }
+      set slower [tail_flavour $master 1]
+      if {$slower eq "NULL"} {
+        continue
+      }
+      set setup [tail_worst_slack max]
+      set hold [tail_worst_slack min]
+      $driver swapMaster $slower
+      set new_setup [tail_worst_slack max]
+      set new_hold [tail_worst_slack min]
+      set spread ""
+      set keep [expr {$new_setup > $setup + 0.1 && $new_hold >= min($hold, 5.0)}]
+      if {$keep} {
+        set rows [tail_register_arrivals $clock]
+        set spread [expr {[lindex $rows end 0] - [lindex $rows 0 0]}]
+        set keep [expr {$spread <= $max_spread_ps}]
+      }
+      puts [format "useful skew pass %d: %s %s to %s: setup %+.2f to %+.2f ps, hold %+.2f to %+.2f ps, spread %s; %s" \
+        $pass [$driver getName] $master [$slower getName] $setup $new_setup $hold $new_hold \
+        [expr {$spread eq "" ? "not read" : [format "%.2f ps" $spread]}] [expr {$keep ? "kept" : "undone"}]]
+      if {$keep} {
+        incr kept
+      } else {
+        $driver swapMaster [[ord::get_db] findMaster $master]
+      }
+    }
+    incr total $kept
+    if {!$kept} {
+      break
+    }
+  }
+  puts "useful skew: $total clock cells made slower"
+  return $total
+}
