@@ -340,9 +340,19 @@ The memories' clock pins have a target of their own, 50 ps at SS before the regi
 tree's estimate, by up to 24.1 ps, from the memories' 50 ps library hold and the derates beyond the
 common point, and they took most of the 7,899 hold buffers after the tree; their worst setup slack was
 119.8 ps (tree of run r26). Each memory clock pin hangs first on the leaf of its nearest free flop. It
-is then moved up the tree, one buffer at a time, until it is early enough, and balanced to its target
+is then moved up the tree, one level at a time, until it is early enough, and balanced to its target
 with stages of its own. On the placement of r26 this left the 24 pins 440 to 464 ps at SS against
 registers at 487 to 512 ps, and 1,871 hold buffers after the tree (trial tree r27a).
+
+A memory clock pin loads its net with 25 fF, as much as some 50 flop clock pins. Moved up the tree as
+it stands, three pins came onto one level-4 net in run r33, whose next level then took 107 ps in place
+of about 40, and the leaves below it arrived up to 90 ps after the rest: 484 to 602 ps after
+balancing, and 98 ps of skew at SS on the routed wires. The pin therefore leaves its leaf for a
+buffer of its own (BUFx12, LVT) whose input hangs on the net above, and each later move takes that
+buffer's input one net further up. The buffer stands beside the driver of the net that it hangs on,
+so that the tree's net carries one buffer input and next to no wire. Replayed on r33's placement,
+the leaves spread over 484 to 515 ps after balancing and 401 to 430 ps after the SLVT swap below,
+with the memory pins at 436 to 458 ps against their target of 447 ps.
 
 The tree builder's buffers and the two clock muxes are SLVT. With LVT buffers and the RVT AO22x1 mux
 of the RTL's wrapper, ``clk`` reached its latest register 512.3 ps after its pin at SS against the
@@ -357,6 +367,14 @@ stages stay LVT, since they are there to add delay. The swap keeps the tree's to
 workload against 97.15 mW. Swapped before the lifts, the faster levels needed up to three lifts per
 memory pin, two memory pins and 160 um of wire came onto one level-3 net, and the leaves spread to
 405 to 591 ps (trial tree r30a).
+
+After routing, the threshold-swap ECO works on the tree's last cells by flavour alone, so that no wire
+moves. The last clock cell in front of registers that all arrive above the 99th percentile at SS goes
+one flavour faster, and below the 1st percentile one slower, while the spread falls and neither
+worst slack drops below zero. Where setup is still missed after the data swaps, the clock cell in
+front of the capturing register goes one flavour slower, as long as ``clk``'s registers stay within
+50 ps of one another. In run r36 the first took the spread from 56.08 to 46.11 ps at SS, and the
+second took bank 6's merge register from -4.18 to +3.08 ps with one balancing stage made RVT.
 
 The project's own limits on the trees are measured at the clock pins of flops, latches and macros, the
 gates' pins left out. Skew is the spread of the late arrivals at each corner, since the derate between

@@ -5,6 +5,23 @@ The changes that moved the block from one sign-off run to the next, each with wh
 records in this folder give the tool's lines and the figures before and after.
 
 
+Since r35
+---------
+
+- A memory clock pin moved up the tree goes behind a BUFx12 of its own, which stands beside the
+  driver of the tree net that it hangs on (6bd4632). In r33 three memory pins, 25 fF each, had come
+  straight onto one level-4 net, and the registers below it arrived up to 90 ps after the rest.
+  Replayed on r33's tree, the leaves spread over 484 to 515 ps after balancing instead of 484 to
+  602 ps, and r36's first detailed route gave ``clk`` a skew of 59.26 ps at SS instead of 97.95.
+- The threshold-swap ECO first trims the core clock's tails: the last clock cell in front of
+  registers that all lie above the 99th percentile of the arrivals takes a faster flavour, and below
+  the 1st a slower one (230d319). In r36, 111 flavour steps took the spread on the rerouted wires
+  from 56.08 to 46.11 ps at SS, with no wire moved.
+- Where setup is still missed after the data swaps, the clock cell in front of the capturing
+  register takes a slower flavour, within a 50 ps spread (65dab23). In r36 one balancing stage in
+  front of bank 6's merge register took setup from -4.18 to +3.08 ps.
+
+
 Since r31
 ---------
 
@@ -22,8 +39,9 @@ Since r31
   routed database left 16 nets open. Sizing for setup and hold buffers come in the electrical ECO,
   before the last route, where any change already sends every net to the router (1b0a1e3). The
   layout of the repaired RTL (r33 through detailed routing, r35 from the ECO on) gives SIGNOFF PASS at
-  +3.8 ps setup, but that second route, which lays the clock's wires again too, took ``clk`` skew
-  from 44.70 to 100.22 ps at SS, over the project's 60 ps.
+  +3.8 ps setup, but ``clk`` skew was 100.22 ps at SS, over the project's 60 ps (44.70 ps in r31). It
+  was 97.95 ps already on r33's first detailed route: the cause lay in the tree (below), not in the
+  second route, as r35's record had presumed.
 
 
 Since r30

@@ -150,3 +150,12 @@ Not run or open
 - No clean run of the present commit: r35 is r33's clean build with the ECO stages redone.
 - The collector carry rate (0.206 against 0.4) and the sustained lookups above a 5% share of
   invalidating requests stay open in ``signoff/pending``.
+
+Later finding (record ``r36-layout.rst``)
+-----------------------------------------
+
+The own clock check on r33's first detailed route, before any ECO, reads ``clk`` at 376.56 to
+474.51 ps at SS (skew 97.95 ps). The skew came from the clock tree, where three memory clock pins had
+been moved straight onto one level-4 net, and not from the ECO's second route, which added about
+2 ps. The inference above that the second route made some clock wires slower compared r35 with r31,
+not with r33's first route, and does not hold.
