@@ -161,11 +161,13 @@ the earliest. ``make floorplan-figures`` on this build: ``clk`` at the 1,424 por
 412.6 ps, mean 391.7 ps; ``cfg_clk`` at its 32, 407.7 to 415.7 ps. ``make read-back-views`` read every
 view back (netlist 255,625 instances, GDS 240 cells).
 
-Not run or open
----------------
+Open
+----
 
-- The release bars (``signoff run --release``) had not been run on this build when this record was
-  written.
+- Nothing else: the release bars, ``signoff run signoff/saffron_dir.toml --release -j 12`` on this
+  build at 4ebac0e (after the ``--record`` run's figures were committed), gave ``SIGNOFF PASS
+  saffron_dir: 30 passed; not applicable: frozen, antenna, levels, faults``, with ``record`` passing
+  28 of 28 (``r36-release.txt``).
 - No single uninterrupted run of one commit: the clone of 6bd4632 was pulled to 230d319 and 65dab23
   for the threshold-swap ECO and the stages after it.
 - The clock swaps of the ECO are judged in the functional mode; shift hold is judged after them by

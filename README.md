@@ -29,8 +29,9 @@ commits change only that ECO's scripts, so every earlier stage has the same inpu
 views were committed (f205adc), and `make signoff THREADS=12` there found every stage up to date. It
 gave `SIGNOFF PASS saffron_dir: 29 passed; not applicable: frozen, antenna, levels, faults, record`,
 with `lock` and `rebuilt` passing (tool's lines in `runs/r36-signoff.txt`; `record` is not applicable
-in a `--record` run, which wrote `runs/signoff.csv`). No single uninterrupted run of one commit made
-this layout, and the release bars (`signoff run --release`) were not run on it.
+in a `--record` run, which wrote `runs/signoff.csv`). The release bars (`signoff run --release`) on
+the same build at 4ebac0e gave `SIGNOFF PASS saffron_dir: 30 passed; not applicable: frozen, antenna,
+levels, faults` (`runs/r36-release.txt`). No single uninterrupted run of one commit made this layout.
 
 The clock tree now puts each memory clock pin that it moves up the tree behind a buffer of its own.
 In r33 and r35 three such pins (25 fF each) had come straight onto one level-4 net, and `clk` reached
@@ -44,7 +45,7 @@ as far as the kit allows, equivalence, crossings, structure, the bench on RTL an
 netlist, coverage and mutants, the grid, power, placement and macros, and the own checks of the table below marked closed. Both protocol models pass (run r25-model).
 
 Release 1.1 (commit a2d67f6, views of r30) holds the RTL before the repair. The views under `views/`
-are now r36's; no release has been made from them, since their release bars have not been run.
+are now r36's, and their release bars pass; no release has been named from them yet.
 
 Open (rows in `signoff/pending`):
 - 16 collectors carry 0.206 invalidating requests a cycle against the 0.4 planned for 24. A collector
@@ -166,7 +167,7 @@ checks) unless another run is named.
 | mutants | 85% all, 70% control | pass (100% all, 90% control); survivors 104 and 112 in control logic | r36 | closed |
 | equivalence and RTL comparison | proved | final netlist equals the synthesized one; the RTL comparison passes, 76 of 61,791 compare points by 20,000 random cycles | r36 | closed |
 | sign-off | SIGNOFF PASS from one `make signoff` on a clean checkout, and every own script passes | SIGNOFF PASS: 29 passed (lock and rebuilt among them); `OWN CHECKS PASS`, all 9 scripts. The build is a clean clone whose threshold-swap ECO ran at a later commit (above), not one uninterrupted run | r36 | closed, with that reserve |
-| release bars | `signoff run --release` passes | not yet run on r36's build; r31's build (RTL before the repair) passed them at 6661582 | r31 | open for r36 |
+| release bars | `signoff run --release` passes | SIGNOFF PASS: 30 passed (record among them: the 28 figures equal those of runs/signoff.csv), on r36's build at 4ebac0e (tool's lines in `runs/r36-release.txt`) | r36 | closed |
 
 The collector count was set by the rule of the plan: the value within 16 to 32 that comes nearest
 50,000 cells. No value reaches it, because the lane queues and the banks' write buffers hold most of
@@ -186,7 +187,7 @@ models.
 | `make model` | the two Murphi models and their variants (outside CI, about 5 minutes; rumur from its Debian package) |
 | `make synth`, `floorplan`, `place`, `cts`, `route`, `final`, `views` | the flow, stage by stage, into `build/saffron_dir/` |
 | `make eco-electrical` | on the routed database's extracted wires: slew repair with `test_mode` and `scan_en` free, sizing for setup and hold buffers; where it changes cells, every net is routed again (59 minutes at 12 threads in r36) |
-| `make eco` | threshold swaps for setup and hold on the routed database, in functional mode and then in shift mode, listed in their own sessions and made in another (after `eco-electrical`) |
+| `make eco` | threshold swaps on the routed database: the core clock's tail cells, then data cells for setup, a capturing register's clock cell where setup is still missed, and data cells for hold, in functional mode and then in shift mode, listed in their own sessions and made in another (after `eco-electrical`) |
 | `make signoff` | rebuilds every stage from a clean checkout, runs `signoff run signoff/saffron_dir.toml --record`, then the own checks (`make own-checks`) |
 | `make floorplan-figures` | the floorplan note's figures from the routed database and the sign-off report: X1 and X2 buses per bank with wire by layer and worst setup slack at SS, M7 use, clock at the port registers, latency per bank, IR drop per rail |
 | `make read-back-views` | reads every hand-off view back once in a fresh session (OpenROAD, and KLayout for the GDS) |
