@@ -14,6 +14,7 @@ module dir_collectors #(
 
   // MULTICAST HANDSHAKES
   input  logic [1:0]   mc_handshake,
+  input  logic [1:0]   mc_fallback,          // the handshake is a fallback's
   input  logic [9:0]   mc_collector,
 
   // ALLOCATION FROM ISSUE
@@ -71,6 +72,7 @@ module dir_collectors #(
   logic [N-1:0] busy;
   logic [N-1:0] landed;
   logic [N-1:0] fallback_sent;
+  logic [N-1:0] fallback_waiting;
   logic [N-1:0] issued;
   logic [1:0]   record_port [N];
   logic [5:0]   record_requester [N];
@@ -233,8 +235,10 @@ module dir_collectors #(
   // MULTICAST HANDSHAKES (REGISTERED)
   // A collector's issued flag rises one edge after its first multicast handshake, so at the decode
   // edge it is high only for an ack sampled after that handshake. An ack sampled at or before it can
-  // only belong to an earlier owner of the ID and is dropped as stray.
+  // only belong to an earlier owner of the ID and is dropped as stray. Only a first round sets the
+  // flag; a fallback's handshake instead tells its collector that the fallback has left.
   logic [1:0] sent_valid;
+  logic [1:0] sent_fallback;
   logic [4:0] sent_collector [2];
 
   always_ff @(posedge clk) begin
@@ -246,6 +250,7 @@ module dir_collectors #(
   end
 
   always_ff @(posedge clk) begin
+    sent_fallback <= mc_fallback;
     sent_collector[0] <= mc_collector[4:0];
     sent_collector[1] <= mc_collector[9:5];
   end
@@ -337,8 +342,10 @@ module dir_collectors #(
   always_comb begin
     for (int c = 0; c < N; c++) begin
       keep_count[c] = (record_opcode[c] == dir_pkg::OP_INV[1:0]) ? 7'd63 : 7'd64;
-      // An extra ack can carry the count past the number targeted; the collector still decides.
-      acks_done[c] = seen_acks[c] >= expected_acks[c];
+      // An extra ack can carry the count past the number targeted, and the count saturates, so the
+      // collector still decides. It decides only once its queued fallback has left, so that its ID
+      // is never given out while a multicast of its own still waits.
+      acks_done[c] = (seen_acks[c] >= expected_acks[c]) && !fallback_waiting[c];
       counted_short[c] = sharer_acks[c] < record_count[c];
       everyone_targeted[c] = expected_acks[c] == keep_count[c];
       service_ready[c] = busy[c] && landed[c] && !service_grant[c] && acks_done[c];
@@ -621,6 +628,7 @@ module dir_collectors #(
     logic fallback_here;
     logic finish_here;
     logic sent_here;
+    logic fallback_left_here;
     logic count_load;
     logic record_clk;
     logic count_clk;
@@ -631,8 +639,10 @@ module dir_collectors #(
     assign landing[c] = land_here;
     assign fallback_here = action_fallback && service_grant[c];
     assign finish_here = action_finish && service_grant[c];
-    assign sent_here = (sent_valid[0] && (sent_collector[0] == 5'(c)))
-                       || (sent_valid[1] && (sent_collector[1] == 5'(c)));
+    assign sent_here = (sent_valid[0] && !sent_fallback[0] && (sent_collector[0] == 5'(c)))
+                       || (sent_valid[1] && !sent_fallback[1] && (sent_collector[1] == 5'(c)));
+    assign fallback_left_here = (sent_valid[0] && sent_fallback[0] && (sent_collector[0] == 5'(c)))
+                                || (sent_valid[1] && sent_fallback[1] && (sent_collector[1] == 5'(c)));
     assign count_load = allocate_here || (|ack_take[c]) || land_here || fallback_here;
 
     // CONTROL
@@ -641,6 +651,7 @@ module dir_collectors #(
         busy[c] <= 1'b0;
         landed[c] <= 1'b0;
         fallback_sent[c] <= 1'b0;
+        fallback_waiting[c] <= 1'b0;
         issued[c] <= 1'b0;
       end else begin
         if (allocate_here) begin
@@ -657,6 +668,11 @@ module dir_collectors #(
           fallback_sent[c] <= 1'b0;
         end else if (fallback_here) begin
           fallback_sent[c] <= 1'b1;
+        end
+        if (fallback_here) begin
+          fallback_waiting[c] <= 1'b1;
+        end else if (fallback_left_here) begin
+          fallback_waiting[c] <= 1'b0;
         end
         if (allocate_here || finish_here) begin
           issued[c] <= 1'b0;
@@ -714,11 +730,18 @@ module dir_collectors #(
       .gated_clk(count_clk)
     );
 
-    // After a fallback every agent of keep has been targeted, so expected becomes that count.
+    // After a fallback every agent of keep has been targeted, so expected becomes that count. The
+    // ack and sharer counts saturate at their top value, which lies above any number targeted, so
+    // extra acks can't wrap them below it.
     logic [6:0]  seen;
     logic [6:0]  sharers;
     logic [15:0] groups;
     logic [6:0]  expected;
+    logic [7:0]  seen_sum;
+    logic [7:0]  sharers_sum;
+
+    assign seen_sum = {1'b0, seen} + 8'(ack_increment[c]);
+    assign sharers_sum = {1'b0, sharers} + 8'(sharer_increment[c]);
 
     always_ff @(posedge count_clk) begin
       if (allocate_here) begin
@@ -726,8 +749,8 @@ module dir_collectors #(
         sharers <= 7'd0;
         groups <= 16'd0;
       end else begin
-        seen <= seen + 7'(ack_increment[c]);
-        sharers <= sharers + 7'(sharer_increment[c]);
+        seen <= seen_sum[7] ? 7'h7f : seen_sum[6:0];
+        sharers <= sharers_sum[7] ? 7'h7f : sharers_sum[6:0];
         groups <= groups | group_hits[c];
       end
       if (land_here) begin
@@ -758,6 +781,8 @@ module dir_collectors #(
         assert ((grant & landed) == grant);
         assert ((grant & busy) == grant);
         assert ((issued & busy & landed) == issued);
+        assert ((fallback_waiting & fallback_sent & busy) == fallback_waiting);
+        assert (!(|(grant & need_finish & fallback_waiting)));
         assert (!sent_valid[0] || busy[sent_collector[0][$clog2(N)-1:0]]);
         assert (!sent_valid[1] || busy[sent_collector[1][$clog2(N)-1:0]]);
         assert (allocate_valid[0] || !allocate_valid[1]);

@@ -64,6 +64,7 @@ module dir_issue (
   output logic [91:0]  mc_addr,
   output logic [9:0]   mc_collector,
   output logic [1:0]   mc_handshake,        // per lane: mc_collector is taken at this edge
+  output logic [1:0]   mc_fallback,         // per lane: the multicast is a fallback
 
   // EVENTS
   output logic [1:0]   event_multicasts
@@ -464,16 +465,17 @@ module dir_issue (
   assign lane_load[1] = lane_free[1] && ((picks == 2'd2) || ((picks == 2'd1) && !lane_free[0]));
   assign fallback_taken = {fallback_take == 2'd2, fallback_take != 2'd0};
 
-  // Pick data: dest, address and collector
-  logic [114:0] fallback_pick [2];
-  logic [114:0] port_pick [2];
-  logic [114:0] pick [2];
-  logic [114:0] lane_data [2];
+  // Pick data: kind, collector, address and dest. The kind bit tells a collector's fallback from
+  // its first round.
+  logic [115:0] fallback_pick [2];
+  logic [115:0] port_pick [2];
+  logic [115:0] pick [2];
+  logic [115:0] lane_data [2];
 
-  assign fallback_pick[0] = {fallback_collector[4:0], fallback_addr[45:0], fallback_dest[63:0]};
-  assign fallback_pick[1] = {fallback_collector[9:5], fallback_addr[91:46], fallback_dest[127:64]};
-  assign port_pick[0] = {free_first_id, port_entry[0][109:0]};
-  assign port_pick[1] = {free_second_id, port_entry[1][109:0]};
+  assign fallback_pick[0] = {1'b1, fallback_collector[4:0], fallback_addr[45:0], fallback_dest[63:0]};
+  assign fallback_pick[1] = {1'b1, fallback_collector[9:5], fallback_addr[91:46], fallback_dest[127:64]};
+  assign port_pick[0] = {1'b0, free_first_id, port_entry[0][109:0]};
+  assign port_pick[1] = {1'b0, free_second_id, port_entry[1][109:0]};
 
   always_comb begin
     if (fallback_take != 2'd0) begin
@@ -530,9 +532,9 @@ module dir_issue (
     logic         stage_clk;
     logic         skid_clk;
     logic         output_clk;
-    logic [114:0] stage_data;
-    logic [114:0] skid_data;
-    logic [114:0] output_data;
+    logic [115:0] stage_data;
+    logic [115:0] skid_data;
+    logic [115:0] output_data;
     logic         output_valid;
     logic         stage_move;
     logic         output_load;
@@ -594,6 +596,7 @@ module dir_issue (
     assign mc_dest[l*64 +: 64] = output_data[63:0];
     assign mc_addr[l*46 +: 46] = output_data[109:64];
     assign mc_collector[l*5 +: 5] = output_data[114:110];
+    assign mc_fallback[l] = output_data[115];
     assign handshake[l] = output_valid && mc_ready[l];
   end
 

@@ -706,6 +706,7 @@ module saffron_dir #(
   logic [91:0]  mc_addr;
   logic [9:0]   mc_collector;
   logic [1:0]   mc_handshake;
+  logic [1:0]   mc_fallback;
   logic [1:0]   event_multicasts;
 
   dir_issue u_issue (
@@ -756,6 +757,7 @@ module saffron_dir #(
     .mc_addr(mc_addr),
     .mc_collector(mc_collector),
     .mc_handshake(mc_handshake),
+    .mc_fallback(mc_fallback),
     .event_multicasts(event_multicasts)
   );
 
@@ -789,6 +791,7 @@ module saffron_dir #(
     .ack_collector({ack3_collector, ack2_collector, ack1_collector, ack0_collector}),
     .ack_sharer({ack3_sharer, ack2_sharer, ack1_sharer, ack0_sharer}),
     .mc_handshake(mc_handshake),
+    .mc_fallback(mc_fallback),
     .mc_collector(mc_collector),
     .allocation_limit(allocation_limit),
     .free_first_id(free_first_id),
