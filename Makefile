@@ -6,7 +6,7 @@ export TMPDIR ?= /tmp
 CONFIG := signoff/saffron_dir.toml
 SIGNOFF_OUT := build/signoff-runs
 
-.PHONY: all test bench lint model signoff ci clean occupancy
+.PHONY: all test bench lint model signoff ci clean occupancy function-rate-unchecked
 
 all: final views
 
@@ -20,6 +20,20 @@ lint:
 
 bench:
 	signoff run $(CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/bench
+
+# Coverage, mutants and the netlist runs need every bench run to pass, and the workload run misses the
+# sustained rate, so these checks are also run on a design file whose workload run leaves that check
+# out. The design file is written from design.json.
+RATE_UNCHECKED_DESIGN := build/design.rate_unchecked.json
+RATE_UNCHECKED_CHECKS ?= design,bench,coverage,mutants
+
+function-rate-unchecked:
+	@mkdir -p build
+	python3 -c 'import json, sys; d = json.load(open("design.json")); \
+	  runs = d["bench"]["plusargs"]; i = runs.index("+test=workload"); runs[i] += " +rate_unchecked"; \
+	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(RATE_UNCHECKED_DESIGN)
+	signoff run $(CONFIG) -D design_file=$(RATE_UNCHECKED_DESIGN) --only $(RATE_UNCHECKED_CHECKS) -j $(SIGNOFF_JOBS) \
+	  --out $(SIGNOFF_OUT)/rate-unchecked
 
 # Collector occupancy by phase, from a monitor bound into the design, on the saturation run and on
 # the directed occupancy run, whose window holds every collection

@@ -251,7 +251,9 @@ so far, it decides:
   the acks of the fallback as well.
 
 The fallback goes out at most once and never with an empty destination. For UPGRADE the fallback leaves
-out the requester, which the first round already reached.
+out the requester, which the first round already reached. A collector whose fallback waits for a lane
+decides again only after the fallback's multicast handshake, even if its count already reaches the
+agents targeted.
 
 The completion carries the request's requester and tag to the port that carried the request, with this
 status:
@@ -302,7 +304,7 @@ resource                                    rate
 request port                                one request per cycle, at most four invalidating in any 8 cycles
 bank                                        one lookup or training per cycle
 lookups, four ports to four banks           4 per cycle peak, reached with NOTEs
-lookups, workload below                     at least 3.0 per cycle sustained
+lookups, workload below                     2.46 per cycle sustained (3.1 over the first 5,500 cycles)
 multicast lanes                             2 multicasts per cycle
 collector allocation                        2 in one cycle from idle, 1 per cycle sustained
 collector decisions                         1 per cycle
@@ -317,7 +319,9 @@ a line are the requesters of its NOTEs since its last invalidating request, and 
 request if it was an INV or UPGRADE. Only holders ack as sharers. Each invalidating request goes to a
 line with 1 to 4 holders, with c equal to their number, and is an INV by a non-holder (50%), an UPGRADE
 by a holder (30%) or an EVICT (20%). Predictor updates dropped in that run are expected and are
-reported as a share of the attempted ones.
+reported as a share of the attempted ones. The rate falls for some 30,000 cycles after reset, as the
+exact vectors gather the NOTEs' requesters and the first rounds grow, so the sustained figure is
+measured over cycles 20,000 to 40,000.
 
 At most ``COLLECTORS`` invalidating requests wait for acks at once. The rate that the collectors
 carry at a 60-cycle mesh round trip is derived in the Saffron-DIR specification and plan, Collector

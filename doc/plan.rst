@@ -141,7 +141,7 @@ Collectors
 ----------
 
 A collector's record is kept in flops: requester, tag, port, opcode, count, source, coarse index, expected
-acks, acks seen, sharer acks seen, first-round sharer acks, the fallback flag, and the 64-bit observed
+acks, acks seen, sharer acks seen, first-round sharer acks, the fallback flags, and the 64-bit observed
 sharer vector. The two-port files hold what is needed only at the fallback and at training: the targeted
 vector in ``fakeregfile_64x64`` (row = collector ID, rows 32 to 63 unused) and the line address in
 ``fakeregfile_32x46``. Each file has one write port and a two-entry write queue. Stage A allocates only
@@ -152,11 +152,15 @@ rows are written, and a read before it is an assertion failure.
 Ack inputs are registered at the port (edge 1), decoded to one-hot hit vectors for every collector
 (edge 2) and counted (edge 3). A collector decodes and counts acks only while its issued flag is set.
 The flag rises one edge after the collector's first multicast handshake and falls at allocation and
-release, so an extra ack of an earlier owner sampled before the new owner's multicast is stray. The
+release, so an extra ack of an earlier owner sampled before the new owner's multicast is stray. Each
+lane carries a bit that marks a fallback, and only a first round's handshake sets the flag. The
 collector decides once it has counted at least as many acks as agents targeted, so an extra ack cannot
-hold it for good. One service a cycle is granted to a collector that must read its stores,
-either for a fallback or for its completion and training. The fallback goes into a two-entry broadcast
-queue, and a collector is picked for a fallback only when that queue has room.
+hold it for good. The ack and sharer counts are 7 bits wide and saturate at 127, above the 64 agents
+that any request can target, so extra acks cannot wrap them. One service a cycle is granted to a
+collector that must read its stores, either for a fallback or for its completion and training. The
+fallback goes into a two-entry broadcast queue, and a collector is picked for a fallback only when
+that queue has room. A collector whose fallback is queued decides again only after that fallback's
+handshake, so its ID is never given out while a multicast of its own still waits.
 
 
 Memories
@@ -260,8 +264,15 @@ Holding falls short of the specification's 3.0, so the slice drops. Predictor up
 lookup waits for one. The workload keeps invalidations at 5%, about 0.16 a cycle, inside what even 16
 collectors carry, so that its figure measures the lookup path. The bench reports the drop share.
 
-The specification's 3.0 is met at that 5% share only. With the share raised and the workload otherwise
-kept, run r34 measured 2.7 lookups a cycle at 7%, 2.0 at 10% and 1.5 to 1.6 at 13%, the share at which
+The model leaves out the collectors, and on the workload they bind. The slice makes 3.1 lookups a
+cycle over the first 5,500 cycles after reset but 2.46 over cycles 20,000 to 40,000 (run r37),
+against the specification's 3.0, which is missed. As the exact vectors gather the NOTEs' requesters,
+the first rounds grow from about 5 agents to about 10 and about a third of the invalidating requests
+need a fallback, so the acks come near the four a cycle that the ack ports take and the collectors
+are held longer.
+
+With the share raised and the workload otherwise kept, run r34 measured over the first 5,500 cycles
+2.7 lookups a cycle at 7%, 2.0 at 10% and 1.5 to 1.6 at 13%, the share at which
 the specification's 0.4 invalidating requests a cycle meet three lookups. From 10% on all 16 collectors
 are busy, and the requests that wait for one keep their port's credits, so the port is not ready for
 NOTEs either. A build with 32 collectors reached 2.1 at 13%, because a port with all eight completion

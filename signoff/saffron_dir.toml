@@ -1,6 +1,11 @@
 include = "signoff/saffron_dir.limits.toml"
-design = "design.json"
+design = "$design_file"
 patience = 4
+
+# The function checks with the workload's rate check left out read another design file (make
+# function-rate-unchecked).
+[vars]
+design_file = "design.json"
 
 [files]
 synth = "build/saffron_dir/1_synth/saffron_dir.v"

@@ -534,6 +534,7 @@ module saffron_dir_tb;
     logic lane;
     int accept_edge;
     int first_edge;
+    int fallback_edge;
     int final_ack_edge;
     int complete_edge;
   } result_t;
@@ -573,6 +574,7 @@ module saffron_dir_tb;
   bit generator_on [4] = '{default: 1'b0};
   int present_percent = 100;
   int mc_ready_mode = READY_HIGH;
+  logic [1:0] lane_pulse = '0;            // lanes raised for the next edge alone
   int cpl_ready_mode [4] = '{default: READY_HIGH};
   int ready_percent = 70;
   bit random_inputs = 1'b0;
@@ -921,7 +923,8 @@ module saffron_dir_tb;
   endfunction
 
   function automatic void drive_readies();
-    for (int m = 0; m < 2; m++) mc_ready[m] = ready_value(mc_ready_mode);
+    for (int m = 0; m < 2; m++) mc_ready[m] = ready_value(mc_ready_mode) || lane_pulse[m];
+    lane_pulse = '0;
     for (int p = 0; p < 4; p++) cpl_ready[p] = ready_value(cpl_ready_mode[p]);
   endfunction
 
@@ -1062,6 +1065,7 @@ module saffron_dir_tb;
       if (record_results && results.exists(slots[owner].serial)) begin
         results[slots[owner].serial].fallback_seen = 1'b1;
         results[slots[owner].serial].fallback_dest = destination;
+        results[slots[owner].serial].fallback_edge = edge_index;
       end
       mesh_invalidate(destination, address, 5'(id), owner, slots[owner].serial);
       return;
@@ -1149,7 +1153,13 @@ module saffron_dir_tb;
       return;
     end
     s = entry.slot;
-    if (!slots[s].used || slots[s].serial != entry.serial || slots[s].state != WAIT_ACKS) return;
+
+    // An ack whose request has already completed is an extra ack for the next owner of its ID.
+    if (!slots[s].used || slots[s].serial != entry.serial) begin
+      take_extra_ack(entry);
+      return;
+    end
+    if (slots[s].state != WAIT_ACKS) return;
     slots[s].delivered_acks++;
     if (record_results && results.exists(entry.serial)) results[entry.serial].final_ack_edge = edge_index;
     if (entry.sharer) begin
@@ -1898,13 +1908,25 @@ module saffron_dir_tb;
     int collecting;
     int port_open [4];
     int port_awaiting [4];
+    int startup_baseline;
+    real startup_rate;
+    real settled_rate;
     logic [31:0] writebacks;
     logic [31:0] dropped;
-    window = 4000;
+    window = 20000;
     round_trip = 60;
     if (workload_exact_min != 0) cfg_write_register(REG_EXACT_MIN_CONF, 32'(workload_exact_min));
     start_traffic(GEN_WORKLOAD);
+
+    // start-up window
     wait_cycles(1500);
+    startup_baseline = lookup_count;
+    wait_cycles(4000);
+    startup_rate = real'(lookup_count - startup_baseline) / 4000.0;
+
+    // The rate falls for many thousand cycles as the exact vectors gather NOTEs and the first rounds
+    // grow, and is lowest around cycles 20,000 to 40,000, so the figure is taken there.
+    wait_cycles(20000 - 5500);
     baseline = lookup_count;
     invalidating_before = completed_nonzero;
     acks_before = acks_delivered;
@@ -1937,7 +1959,10 @@ module saffron_dir_tb;
       end
     end
 
-    $display("FIGURE sustained_lookups_per_cycle %0.3f", real'(lookup_count - baseline) / real'(window));
+    settled_rate = real'(lookup_count - baseline) / real'(window);
+    $display("FIGURE sustained_lookups_per_cycle %0.3f", settled_rate);
+    $display("INFO workload: %0.3f lookups per cycle over cycles 1,500 to 5,500, %0.3f over cycles 20,000 to 40,000",
+             startup_rate, settled_rate);
     $display("INFO workload: %0.3f collections and %0.3f acks per cycle in the window",
              real'(completed_nonzero - invalidating_before) / real'(window), real'(acks_delivered - acks_before) / real'(window));
     $display("INFO workload: on average %0.2f requests await their first multicast and %0.2f collections their last ack",
@@ -1952,6 +1977,13 @@ module saffron_dir_tb;
         fail($sformatf("bank %0d got %0d of %0d lookups, not near one eighth", b, bank_lookups[b] - banks_before[b], total));
     end
     check_end();
+    // The rate check is left out only in the sign-off run that judges coverage and mutants, which
+    // need every run to pass.
+    if (!$test$plusargs("rate_unchecked")) begin
+      check_begin("sustained_rate");
+      if (settled_rate < 3.0) fail($sformatf("%0.3f lookups per cycle over cycles 20,000 to 40,000, below the specification's 3.0", settled_rate));
+      check_end();
+    end
     stop_traffic();
     wait_idle();
     cfg_read(REG_WRITEBACKS, writebacks);
@@ -2837,6 +2869,9 @@ module saffron_dir_tb;
     case_strays_above_busy();
     case_extra_ack_next_owner();
     case_extra_ack_past_count();
+    case_count_wrap(1'b0);
+    case_count_wrap(1'b1);
+    case_id_after_fallback();
   endtask
 
   // Collectors are given out one group at a time, a group being one request or two in one cycle,
@@ -2997,6 +3032,272 @@ module saffron_dir_tb;
     if (results[serial].collector != 0) fail($sformatf("INV after the eight rounds: collector %0d, expected 0", results[serial].collector));
     settle();
     check_counters(1'b0, "extra ack past the count");
+    check_end();
+  endtask
+
+  // A request that the design never completes leaves the scoreboard once that has been reported, so
+  // that the cases after it still run.
+  function automatic void forget_request(int serial);
+    for (int s = 0; s < SLOTS; s++) begin
+      if (slots[s].used && slots[s].serial == serial) begin
+        if (slots[s].collector >= 0 && collector_owner[slots[s].collector] == s) collector_owner[slots[s].collector] = -1;
+        tag_busy[slots[s].port][slots[s].tag] = 1'b0;
+        line_busy.delete(slots[s].address);
+        line_slot.delete(slots[s].address);
+        slots[s].used = 1'b0;
+      end
+    end
+  endfunction
+
+  // Nine INVs at once, eight of them on one port, must take collectors 0 to 8 and every completion
+  // credit of that port.
+  task automatic expect_collectors_and_credits(int port, int set_base, string what);
+    logic [45:0] lines [9];
+    int ports [9];
+    int serials [9];
+    logic [31:0] used;
+    int waited;
+    int seen;
+    for (int k = 0; k < 9; k++) begin
+      ports[k] = (k < 8) ? port : (port + 1) % 4;
+      lines[k] = directed_line(k % 8, set_base + k, 16, ports[k]);
+      note_and_settle(ports[k], lines[k], 20 + k);
+    end
+    round_trip = 150;
+    for (int k = 0; k < 9; k++) serials[k] = send(ports[k], INV, lines[k], 50, 1);
+
+    waited = 0;
+    seen = 0;
+    while (seen < 9 && waited < 80) begin
+      tick();
+      waited++;
+      seen = 0;
+      for (int k = 0; k < 9; k++) seen += int'(results[serials[k]].first_seen);
+    end
+    used = '0;
+    for (int k = 0; k < 9; k++) begin
+      if (results[serials[k]].first_seen) used[results[serials[k]].collector] = 1'b1;
+    end
+    if (seen < 9) fail($sformatf("%s: only %0d of nine INVs, eight of them on port %0d, went out within 80 cycles", what, seen, port));
+    else if (used != 32'h0000_01FF) fail($sformatf("%s: nine INVs took collectors %h, expected 0 to 8", what, used));
+
+    settle();
+    for (int k = 0; k < 9; k++) expect_status(serials[k], 2'b00, $sformatf("%s, INV %0d", what, k));
+  endtask
+
+  // Eight INVs, each to a line with one holder and a count of 2, need a fallback each. With both
+  // lanes low their fallbacks fill the three lane registers of each lane and the two-entry fallback
+  // queue. C has a count of 4 and three holders, so it needs a fallback too, and 126 extra acks in 32
+  // cycles carry its 7-bit ack count from 3 past 127. With sharer acks C goes first, so that its
+  // fallback is queued before them. Left waiting for queue room, it would finish at the first of
+  // them and its counts would never reach the top.
+  task automatic case_count_wrap(bit sharer);
+    logic [45:0] lines [8];
+    logic [45:0] wrapped_line;
+    int serials [8];
+    int wrapped;
+    int start;
+    int last_first;
+    int extra_start;
+    int id;
+    logic [31:0] used;
+    logic [31:0] fallbacks_before;
+    logic [31:0] fallbacks_queued;
+    check_begin(sharer ? "sharer_count_wrap" : "ack_count_wrap");
+    settle();
+    mc_ready_mode = READY_HIGH;
+    round_trip = 40;
+    for (int k = 0; k < 8; k++) begin
+      lines[k] = directed_line(k, 20 + k + 8 * int'(sharer), 16, k % 4);
+      note_and_settle(k % 4, lines[k], 8 + k);
+    end
+    wrapped_line = directed_line(5, 40 + int'(sharer), 16, 3);
+    for (int h = 0; h < 3; h++) note_and_settle(3, wrapped_line, 30 + h);
+    cfg_read(REG_FALLBACKS, fallbacks_before);
+
+    // first rounds, then both lanes low
+    start = edge_index + 3;
+    if (sharer) wrapped = send(3, INV, wrapped_line, 51, 4, start);
+    for (int k = 0; k < 8; k++) serials[k] = send(k % 4, INV, lines[k], 50, 2, start + (sharer ? 16 : 0));
+    if (!sharer) wrapped = send(3, INV, wrapped_line, 51, 4, start + 16);
+    for (int k = 0; k < 8; k++) wait_first(serials[k], 60);
+    wait_first(wrapped, 60);
+    mc_ready_mode = READY_LOW;
+    used = '0;
+    last_first = 0;
+    for (int k = 0; k < 8; k++) begin
+      expect_first(serials[k], agent_bit(8 + k), $sformatf("setup, INV %0d", k));
+      if (results[serials[k]].first_seen) used[results[serials[k]].collector] = 1'b1;
+      if (results[serials[k]].first_edge > last_first) last_first = results[serials[k]].first_edge;
+    end
+    expect_first(wrapped, agent_bit(30) | agent_bit(31) | agent_bit(32), "setup, C");
+    if (results[wrapped].first_edge > last_first) last_first = results[wrapped].first_edge;
+    id = results[wrapped].collector;
+    used[id] = 1'b1;
+    if (used != 32'h0000_01FF) fail($sformatf("setup: the nine first rounds took collectors %h, expected 0 to 8", used));
+
+    // every first-round ack in, then the lanes and the queue hold eight fallbacks
+    while (edge_index < last_first + round_trip + 30) tick();
+    cfg_read(REG_FALLBACKS, fallbacks_queued);
+    if (fallbacks_queued - fallbacks_before != 8) begin
+      fail($sformatf("setup: %0d fallbacks queued with both lanes low, expected 8 (three lane registers a lane and two queue entries)",
+                     fallbacks_queued - fallbacks_before));
+    end
+
+    // 126 extra acks from an agent outside C's destination
+    extra_start = edge_index + 2;
+    for (int k = 0; k < 126; k++) send_extra_ack(62, id, extra_start + k / 4, sharer);
+    while (edge_index < extra_start + 34) tick();
+    mc_ready_mode = READY_HIGH;
+
+    for (int k = 0; k < 8; k++) wait_result(serials[k], 400);
+    while (!results[wrapped].completed && edge_index < extra_start + 440) tick();
+    if (!results[wrapped].completed) begin
+      fail($sformatf("C never completed after 126 extra acks on its collector %0d", id));
+      forget_request(wrapped);
+    end
+    settle();
+
+    for (int k = 0; k < 8; k++) begin
+      expect_fallback(serials[k], ~agent_bit(8 + k) & ~agent_bit(50), $sformatf("INV %0d", k));
+      expect_status(serials[k], 2'b11, $sformatf("INV %0d", k));
+    end
+    if (results[wrapped].fallback_seen) begin
+      for (int k = 0; k < 8; k++) begin
+        if (sharer ? results[wrapped].fallback_edge > results[serials[k]].fallback_edge
+                   : results[wrapped].fallback_edge <= results[serials[k]].fallback_edge) begin
+          fail($sformatf("setup: C's fallback left at edge %0d, INV %0d's at edge %0d; C's should leave %s",
+                         results[wrapped].fallback_edge, k, results[serials[k]].fallback_edge, sharer ? "first" : "last"));
+        end
+      end
+      if (results[wrapped].completed && results[wrapped].complete_edge <= results[wrapped].fallback_edge) begin
+        fail($sformatf("C completed at edge %0d, before its fallback left at edge %0d",
+                       results[wrapped].complete_edge, results[wrapped].fallback_edge));
+      end
+    end else if (sharer) begin
+      fail("setup: C sent no fallback, so its counts never reached the top");
+    end
+
+    // C's collector and completion credit are free again
+    expect_collectors_and_credits(3, 60 + 10 * int'(sharer), "after C");
+    check_counters(1'b0, sharer ? "sharer count past 127" : "ack count past 127");
+    check_end();
+  endtask
+
+  // A request whose first round leaves after C's fallback acks completes only after its own holder's ack.
+  function automatic void expect_own_ack_first(int serial, int agent, int late_to, string what);
+    if (!results[serial].completed) return;
+    if (!results[serial].first_seen) begin
+      fail($sformatf("%s completed at edge %0d with no first round of its own", what, results[serial].complete_edge));
+    end else if (results[serial].first_edge <= late_to) begin
+      fail($sformatf("setup: the first round of %s left at edge %0d, before C's fallback acks had all come by edge %0d",
+                     what, results[serial].first_edge, late_to));
+    end else if (results[serial].complete_edge <= results[serial].first_edge + round_trip) begin
+      fail($sformatf("%s completed at edge %0d, before the ack of agent %0d due at edge %0d",
+                     what, results[serial].complete_edge, agent, results[serial].first_edge + round_trip));
+    end
+  endfunction
+
+  // C's first round leaves at edge t with collector 0 for three of the line's four holders, and both
+  // lanes are low from t+1. Sixty extra acks on collector 0 and C's own three bring its count to the
+  // 63 agents that it targets once its fallback is queued, while that fallback waits for a lane. D is
+  // accepted while the fallback waits, and E once C has completed. A single edge of lane 0 lets the
+  // fallback out, and its acks arrive while the first rounds of D and E still wait. Collector 0 goes
+  // to D if C decides before its fallback leaves, else to E, and neither may count those acks.
+  task automatic case_id_after_fallback();
+    logic [45:0] lent_line;
+    logic [45:0] first_line;
+    logic [45:0] second_line;
+    int lent;
+    int first;
+    int second;
+    int t;
+    int pulse;
+    int late_from;
+    int late_to;
+    logic [31:0] strays_before;
+    logic [31:0] strays_after;
+    int late_acks;
+    check_begin("id_after_queued_fallback");
+    settle();
+    mc_ready_mode = READY_HIGH;
+    lent_line = directed_line(2, 90, 16, 1);
+    for (int h = 0; h < 3; h++) note_and_settle(1, lent_line, 40 + h);
+    add_holder(lent_line, 43);
+    first_line = directed_line(6, 91, 16, 2);
+    note_and_settle(2, first_line, 12);
+    second_line = directed_line(1, 92, 16, 3);
+    note_and_settle(3, second_line, 13);
+    cfg_read(REG_STRAY_ACKS, strays_before);
+
+    // C's first round at t, then the lanes low
+    round_trip = 20;
+    lent = send(1, INV, lent_line, 50, 4);
+    wait_first(lent, 40);
+    mc_ready_mode = READY_LOW;
+    t = results[lent].first_edge;
+    expect_first(lent, agent_bit(40) | agent_bit(41) | agent_bit(42), "setup, C");
+    if (results[lent].collector != 0) fail($sformatf("setup: C went out with collector %0d, expected 0 with every collector free", results[lent].collector));
+    for (int k = 0; k < 60; k++) send_extra_ack(61, 0, t + 2 + k / 4, 1'b0);
+
+    // D while C's fallback waits, one edge of lane 0, then E
+    first = send(2, INV, first_line, 51, 1, t + 36);
+    pulse = t + 50;
+    while (edge_index < pulse - 1) tick();
+    round_trip = 30;
+    lane_pulse = 2'b01;
+    tick();
+    second = send(3, INV, second_line, 52, 1, t + 60);
+    late_from = pulse + round_trip;
+    late_to = late_from + 14;
+
+    // both lanes high once C's fallback acks are in
+    while (edge_index < t + 100) tick();
+    round_trip = 10;
+    mc_ready_mode = READY_HIGH;
+    wait_result(first, 200);
+    wait_result(second, 200);
+    wait_result(lent, 200);
+    if (!results[lent].completed) forget_request(lent);
+    settle();
+    cfg_read(REG_STRAY_ACKS, strays_after);
+
+    // C completes once its fallback has left
+    if (results[lent].completed && results[lent].complete_edge <= pulse) begin
+      fail($sformatf("C completed at edge %0d, before its fallback could leave at edge %0d", results[lent].complete_edge, pulse));
+    end else if (!results[lent].fallback_seen || results[lent].fallback_edge != pulse) begin
+      fail($sformatf("setup: C's fallback did not leave at the one edge of lane 0 (%0d)", pulse));
+    end else if (results[lent].completed && results[lent].complete_edge >= late_from) begin
+      fail($sformatf("setup: C completed at edge %0d, not before its fallback's acks from edge %0d", results[lent].complete_edge, late_from));
+    end
+
+    // the next owner of collector 0 waits for its first round while C's fallback acks arrive
+    if (results[first].collector != 0 && results[second].collector != 0) begin
+      fail($sformatf("setup: D and E went out with collectors %0d and %0d, so neither was given C's collector 0",
+                     results[first].collector, results[second].collector));
+    end
+    if (results[second].accept_edge + 8 > late_from) begin
+      fail($sformatf("setup: E accepted at edge %0d, too late to hold its collector before C's fallback acks at edge %0d",
+                     results[second].accept_edge, late_from));
+    end
+
+    // D and E count only their own holder's ack
+    expect_first(first, agent_bit(12), "D");
+    expect_first(second, agent_bit(13), "E");
+    expect_no_fallback(first, "D");
+    expect_no_fallback(second, "E");
+    expect_status(first, 2'b00, "D");
+    expect_status(second, 2'b00, "E");
+    expect_own_ack_first(first, 12, late_to, "D");
+    expect_own_ack_first(second, 13, late_to, "E");
+
+    // C's fallback acks reach a free collector or one not yet issued
+    late_acks = results[lent].fallback_seen ? popcount(results[lent].fallback_dest) : 60;
+    if (strays_after - strays_before != late_acks) begin
+      fail($sformatf("STRAY_ACKS rose by %0d, expected the %0d acks of C's fallback, which came after C completed and before the first multicast of the next owner of collector 0",
+                     strays_after - strays_before, late_acks));
+    end
+    check_counters(1'b0, "collector ID after a queued fallback");
     check_end();
   endtask
 
