@@ -32,7 +32,7 @@ function-rate-unchecked:
 	python3 -c 'import json, sys; d = json.load(open("design.json")); \
 	  runs = d["bench"]["plusargs"]; i = runs.index("+test=workload"); runs[i] += " +rate_unchecked"; \
 	  json.dump(d, open(sys.argv[1], "w"), indent=2)' $(RATE_UNCHECKED_DESIGN)
-	signoff run $(CONFIG) -D design_file=$(RATE_UNCHECKED_DESIGN) --only $(RATE_UNCHECKED_CHECKS) -j $(SIGNOFF_JOBS) \
+	signoff run $(CONFIG) -D design_file=$(RATE_UNCHECKED_DESIGN) -D power_workload=test=workload,rate_unchecked --only $(RATE_UNCHECKED_CHECKS) -j $(SIGNOFF_JOBS) \
 	  --out $(SIGNOFF_OUT)/rate-unchecked
 
 # Collector occupancy by phase, from a monitor bound into the design, on the saturation run and on

@@ -6,6 +6,7 @@ patience = 4
 # function-rate-unchecked).
 [vars]
 design_file = "design.json"
+power_workload = "test=workload"
 
 [files]
 synth = "build/saffron_dir/1_synth/saffron_dir.v"
@@ -103,7 +104,7 @@ reason = "with COLLECTORS = 16 the top bit of a collector ID is always 0"
 
 # POWER
 [power]
-workload = "test=workload"
+workload = "$power_workload"
 
 # PORT BUDGETS OUTSIDE THE SPECIFICATION'S MODES
 # The scan ports stay timed against clk in functional mode, and the functional ports against scan_clk in
