@@ -97,16 +97,17 @@ clock against the block's insertion delay at the port registers:
 =====================================================  =====================================  ======
 figure                                                 value                                  run
 =====================================================  =====================================  ======
-``clk`` skew between the port registers (sign-off)     18.5 ps                                r36
-``clk`` insertion at every register, SS                381.6 to 427.7 ps                      r36
-``clk`` insertion at the memories, SS                  352.4 to 386.7 ps                      r36
+``clk`` skew between the port registers (sign-off)     30.6 ps                                r37
+``clk`` insertion at every register, SS                365.3 to 410.4 ps                      r37
+``clk`` insertion at the memories, SS                  333.5 to 361.0 ps                      r37
 ``clk`` insertion at the port registers, SS            382.3 to 412.6 ps, mean 391.7 ps,      r36
                                                        over 1,424 registers
 ``cfg_clk`` insertion at the port registers, SS        407.7 to 415.7 ps over 32 registers    r36
 =====================================================  =====================================  ======
 
-In r36 the skew over all registers is 46.11 ps at SS and 40.19 ps at FF, within the project's own
-limit of 60 ps, and the latest insertion, 427.7 ps, within its 450 ps (README, Targets). The insertion figures at the port registers come from the routed database with its extracted
+In r37 the skew over all registers is 45.09 ps at SS and 40.42 ps at FF, within the project's own
+limit of 60 ps, and the latest insertion, 410.4 ps, within its 450 ps (README, Targets). The
+insertion at the port registers was last measured on r36's layout. The insertion figures at the port registers come from the routed database with its extracted
 parasitics, and count the registers that a port reaches through buffers and inverters alone. The timing models carry
 the insertion in their arcs.
 
@@ -265,23 +266,23 @@ Each view is read back once in a fresh session of its own tool by ``make read-ba
 both Liberty files, the netlist (linked against the kit), the SPEF on that netlist, each mode's SDC
 and the pin-order file against the placed pins in OpenROAD, and the GDS in KLayout in batch mode. The
 read-back fails on a missing view, a read error, a reserved M7 track under an obstruction, or a pin
-placed off the edge and layer of the pin-order file. On the views of run r36 every view read back:
+placed off the edge and layer of the pin-order file. On the views of run r37 every view read back:
 
 =========  ==================================================================================
-view       read back (run r36)
+view       read back (run r37)
 =========  ==================================================================================
 LEF        322.368 x 201.480 um, class BLOCK, 752 signal pins, VDD and VSS on M9, obstructions
            on M1 to M8, 0 of 1,679 reserved M7 tracks under an obstruction
 Liberty    slow and fast, cell ``saffron_dir``, 805 pins, clock pins ``cfg_clk`` and ``clk``
-netlist    255,625 instances with fill and taps, 22 macros, 752 ports
-SPEF       649 drivers without parasitics (constant and unloaded nets), none partial
+netlist    255,122 instances with fill and taps, 22 macros, 752 ports
+SPEF       641 drivers without parasitics (constant and unloaded nets), none partial
 SDC        func: ``clk`` 1,250 ps and ``cfg_clk`` 10,000 ps; shift: ``scan_clk`` 10,000 ps
 pins       752 signal pins as in the pin-order file (north 286, south 122, west 344)
-GDS        322.368 x 201.480 um, 240 cells, 45 layers; the four memory cells have no shapes
+GDS        322.368 x 201.480 um, 242 cells, 45 layers; the four memory cells have no shapes
 =========  ==================================================================================
 
-The views come from run r36, the layout of the present RTL, whose build gave SIGNOFF PASS and passed
-every own check at f205adc; its release bars are stated in the README. Their LEF and pin files equal
-those of r30 (release 1.1, the RTL before the collector and request-port repair), and their timing
-models are new. The README lists what is still open, the collector carry rate among it, a target of
-the specification that no sign-off check judges.
+The views come from run r37, the layout of the present RTL. Its sign-off is open: the specification's
+sustained lookups on the interface note's workload are missed, and the checks that need the
+workload run to pass are open with it (README, Status). Their LEF and pin files equal those of r30
+(release 1.1, the RTL before the collector repairs), and their timing models are new. The README
+lists what is still open.

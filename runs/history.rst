@@ -5,6 +5,23 @@ The changes that moved the block from one sign-off run to the next, each with wh
 records in this folder give the tool's lines and the figures before and after.
 
 
+Since r36
+---------
+
+- The collectors' ack and sharer counts saturate at 127, a collector with a queued fallback decides
+  only after that fallback's handshake, and only a first round's handshake sets the issued flag,
+  which each lane's new fallback bit tells apart (daf6dcf). Before, 126 extra acks wrapped the ack
+  count and the request never completed, and a request that completed with its fallback still queued
+  lent its collector ID to the next owner, which then counted acks sampled before its own first
+  multicast. Three cases in the stray_acks run fail on the old RTL and pass on the new (e3e0065).
+  Lookup latency, peak lookups and the carry rate are unchanged.
+- The workload run takes its sustained figure over cycles 20,000 to 40,000 instead of 1,500 to 5,500
+  and fails below 3.0 (e3e0065). It reads 2.460 there against 3.104 at start-up, so the
+  specification's 3.0 on the interface note's workload is now listed as missed. Coverage and mutants
+  are judged on a design file whose workload run leaves that one check out (make
+  function-rate-unchecked).
+
+
 Since r35
 ---------
 

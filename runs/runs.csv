@@ -40,3 +40,4 @@ r34,92612c5,"RTL simulation (workload run, invalidating share 5, 7, 10 and 13%; 
 r33,839e35d,"make final views (clean clone beside the locked limits, 12 threads); sign-off probe --only parasitics,slack on its build",-1.2,-1.2,-2.9,0,,35269,"flow final -1.18 ps setup, -0.35 ps hold; probe FAIL: 16 nets with partial parasitics (three AO32x1 sized to AO32x2 on the routed database by the threshold-swap list), setup -1.175 ps (bank 6 merge_valid), shift hold FF -2.935 ps (scan_in[7] to chain 7's first flop); hold buffers 2,104 / 425 / 50; +1.76 ps at global route (no drop); 86,001 cells synthesized; 2 h 10 min"
 r35,1b0a1e3,"ECO stages of 1b0a1e3 on r33's routed database (make final views, 12 threads), views committed at 14d24c4, then make signoff there",3.8,0,2.9,0,0,35272,"electrical ECO: 81 cells resized, 40 hold buffers, every net routed again (0 violations, 3,943 s); setup -3.01 ps after that route, +3.80 after 3 threshold swaps; SIGNOFF PASS: 29 passed (lock and rebuilt pass); clock slew 59.2 ps, port skew 57.3 ps; OWN CHECKS FAIL: clock-tree-func and clock-tree-shift (clk 374.4 to 474.6 ps at SS, skew 100.22 ps; scan_clk up to 632.9 ps); 97.96 mW; release bars not run"
 r36,65dab23,"make final views (clean clone of 6bd4632 beside the locked limits, 12 threads; pulled to 230d319 and 65dab23 for the threshold-swap ECO and after), views committed at f205adc, then make signoff there; release bars",3.1,0,6.3,0,0,35296,"memory clock pins lifted behind own BUFx12 stages: leaves 484.2-514.9 ps after balancing (r33: 484.2-601.5); first detailed route clk skew 59.26 ps at SS (r33: 97.95); electrical ECO 95 resized, 200 hold buffers, every net routed again (3,516 s); clock tails 111 flavour steps (spread 56.08 to 46.11 ps); one balancing stage made RVT for bank 6's merge register (setup -4.18 to +3.08 ps); SIGNOFF PASS: 29 passed (lock and rebuilt pass); OWN CHECKS PASS; clk 381.6-427.7 ps at SS (skew 46.11), scan_clk up to 593.3 ps; clock slew 56.3 ps, port skew 18.5 ps; 98.43 mW; release bars on its build at 4ebac0e: SIGNOFF PASS, 30 passed (record 28 of 28)"
+r37,daf6dcf,"make final views (clean clone of daf6dcf beside the locked limits, 12 threads; electrical ECO route killed once for memory and restarted), views committed at 7fd7cdb, then make signoff there",6.5,0,4.3,0,0,35262,"collectors: saturating counts, decision after a queued fallback's handshake, fallback bit on the lanes; first detailed route setup -29.90 ps; electrical ECO 90 resized, 100 hold buffers, every net routed again (3,929 s); clock tails 79 flavour steps (clk 365.3-410.4 ps at SS, skew 45.09); no useful skew; SIGNOFF FAIL: 22 passed, failed power and ir (pending rows added during the run), open bench, coverage, mutants, gatesim, goals (workload run: 2.460 sustained lookups over cycles 20,000 to 40,000 against 3.0); clock slew 38.6 ps, port skew 30.6 ps; stand-in run without the rate check: coverage 99.60/97.05%, mutants 100/90%, 99.75 mW, IR 1.43/0.96%; release bars not run"
